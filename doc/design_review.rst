@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, clock and power plans, and the design's
+own hazards. Each finding that held is one row below, with its fix in the
+specification and the test or run that covers it. A second pass over the plan
+added rows S1 and S2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 512 is not a multiple of 12, so 48 beats a sector cross a column
+       boundary. Beat 42 holds bits 504..511 of column 0 and 0..3 of column 1
+       and can touch up to four words of one syndrome bank in one beat, with one
+       word register per row and no backpressure. The syndrome comes out wrong.
+     - high
+     - Two XOR word registers per row (tail and head), the next column's table
+       word read one column ahead, a 4-entry queue per syndrome bank drained as
+       read, XOR and masked write, separate grants for read and write ports.
+     - Case ``beat42``; every case at one beat a cycle; queue overflow
+       assertion in ``ppu_syndrome_build``.
+   * - R2
+     - With ``rst_n`` low and the AXI side running, a table write was accepted
+       with OKAY while the logic behind it was in reset. During the memory test
+       a write vanished or broke a march. A write in the cycle that captures
+       ``sin_sos`` could apply to the load but not to the expansion.
+     - high
+     - SLVERR, with nothing changed, while the core is in reset, while the
+       memory test runs, or while a sector is in flight. A write in the same
+       ``clk`` cycle as a captured ``sin_sos`` loses to the sector.
+     - Bench run ``axi``: one case per condition, tables read back.
+   * - R3
+     - ``scan_mode`` sat in the TAP and was cleared only by ``tap_trst_n``. In a
+       run of ``rst_n`` alone it is unknown, so reset bypass and clock gate test
+       enables are unknown.
+     - high
+     - ``scan_mode`` is a port. ``SCAN_CFG`` acts only while it is high. Case
+       analysis holds it in every mode.
+     - Reset runs from a random start with the TAP never reset; four-state
+       reset simulation.
+   * - R4
+     - A synchronous reset does not reach registers behind a closed clock gate,
+       so lane state survives ``rst_n`` between sectors.
+     - medium
+     - ``ppu_clock_gate`` ORs the synchronized reset into its enable. The
+       minimum reset lengths cover synchronizer, gate latch and fan-out.
+     - Bench run with ``rst_n`` at its minimum length while idle, then a
+       checked sector; gate-level runs from random starts.
+   * - R5
+     - The ``clk`` and ``axi_clk`` trees are built apart (about 300 ps against
+       100 ps of insertion at SS), so the 714 ps between domains falls to about
+       470 ps and hold at FF needs large delays.
+     - medium
+     - After the trees, the root of ``axi_clk`` is delayed until its mean
+       insertion at SS is within 20 ps of that of ``clk``.
+     - Clock tree run record (mean insertion at SS and FF, worst crossing
+       slack); sign-off slack in every mode.
+   * - R6
+     - All fakeram signal pins are on the long left edge (41.6 um on a 256x64),
+       so the rule "within one bank width of every pin" cannot be met or
+       measured.
+     - medium
+     - Rule changed to at most 100 um (Manhattan) from any bank pin to the
+       crossbar register that serves it, with registers on both sides of the
+       crossbar.
+     - Floorplan check script in CI, on the placed design.
+   * - R7
+     - A ``set_max_delay`` of one core period (714.29 ps) exceeds the bound of
+       714 ps on crossings.
+     - medium
+     - 700 ps in every mode.
+     - ``--early`` sign-off run in CI (constraint checks).
+   * - R8
+     - The kit's macro views charge 3.8 mW per clock pin at 1.4 GHz, about
+       117 mW for 31 ungated pins, against the sheet's 1.5 and 0.8 mW per macro.
+     - medium
+     - Every macro clock pin is gated by its port's access. Run-time macro views
+       with the sheet's clock energy are used by the flow and sign-off.
+     - Macro power from sign-off against the sheet's figure times each macro's
+       enable duty in the trial phase; IR runs in ``func`` and ``mbist``.
+   * - L1
+     - The flip log was sized for a full-log case that cannot happen.
+     - low
+     - ``U`` is even and each commit lowers it by at least 2, so at most 32
+       commits and 64 entries.
+     - Flip log depth assertion in ``ppu_flip_trial``.
+   * - L2
+     - Lockstep lanes read the same syndrome words; without merging, expansion
+       takes up to 2,304 cycles.
+     - low
+     - The crossbar merges reads of one word. The budget states the worst case.
+     - Case ``row64`` (64 checks in one row) with its process cycles printed.
+   * - L3
+     - The order of pairs with equal rank sums was undefined, and the 256th
+       trial falls inside rank sum 29.
+     - low
+     - The lower first rank goes first.
+     - Case ``tie``, whose only fixing pair is decided by that rule.
+   * - S1
+     - Bits 24 and 25 are wrong and lie in one reliability word with distinct
+       checks. Their two singles commit one after the other, and each flip is a
+       read-modify-write of the whole word, since the bank has no write mask. A
+       second read issued before the first write restores the wrong bit, and the
+       sector leaves marked fixed with a wrong bit.
+     - high
+     - A read of a reliability word for a flip waits until every earlier flip's
+       write to that word has completed, in commit and in undo.
+     - Case ``two_in_word``.
+   * - S2
+     - The SoC boots with ``tap_tck`` stopped and ``tap_trst_n`` never asserted.
+       ``MBIST_CTRL.start`` can power up as 1 and start the memory test after
+       ``rst_n``, overwriting the tables in functional operation.
+     - high
+     - A south-edge port ``scan_mbist_en``, low in functional operation, gates
+       the synchronized start and the memory test multiplexer selects.
+     - Reset runs from a random start with the TAP never reset, and a start
+       with ``scan_mbist_en`` low in the bench run ``mbist``.

@@ -1,0 +1,370 @@
+Actinolite-PPU specification
+============================
+
+Actinolite-PPU is the post-processor behind the LDPC decoder of the read
+channel. It takes a sector that the decoder failed on, finds the checks that
+are still unsatisfied, scores the bits around them, and tries flipping the best
+candidates, singly and in pairs. It sends the sector on, corrected or not,
+exactly one sector time after it arrived. The block is one flat level in ASAP7
+at 1.4 GHz (SS, 0.63 V, 100 C) with 23 SRAM macros. Ports and registers are in
+the interface note (Actinolite-PPU interface).
+
+The code
+--------
+
+The code is quasi-cyclic with 512-bit circulants, 8 circulant rows (4,096
+checks) by 72 circulant columns (36,864 bits). Every column has 4 nonzero
+circulants in 4 different rows, and every row has 36.
+
+* A variable is ``(c, k)`` with column ``c`` in 0..71 and offset ``k`` in
+  0..511. Its code bit index is ``n = 512c + k``.
+* A check is ``(r, j)`` with row ``r`` in 0..7 and ``j`` in 0..511. Its check
+  index is ``512r + j``.
+* For the circulant at ``(r, c)`` with shift ``s``, check ``(r, j)`` contains
+  variable ``(c, (j + s) mod 512)``. So variable ``(c, k)`` lies in check
+  ``(r, (k - s) mod 512)`` of each of its 4 rows.
+
+Check ``(r, j)`` is unsatisfied when the XOR of the hard decisions of its 36
+variables is 1. ``U`` is the number of unsatisfied checks. Every variable lies
+in 4 checks, so flipping one changes ``U`` by -4, -2, 0, +2 or +4.
+
+Memories
+--------
+
+=================== ==================== ===== ==============================================
+Memory              Macro                Count Content
+=================== ==================== ===== ==============================================
+reliability banks   fakeram_256x64       12    word ``w = n / 12`` in bank ``w % 12`` at
+                                               address ``w / 12``; 12 fields of 5 bits
+syndrome banks      fakeregfile_32x46    8     bank ``r`` holds row ``r``; check ``j`` is bit
+                                               ``j % 16`` of word ``j / 16``
+column table        fakeram7_128x64      1     word ``c``: the 4 ``(row, shift)`` entries
+row table           fakeram7_256x32      1     18 words per row, two ``(column, shift)`` each
+flip log            fakeram7_256x32      1     one committed flip per entry
+=================== ==================== ===== ==============================================
+
+Word ``w`` of the reliability banks is input beat ``w``, so every beat writes
+one word to one bank, and the field layout in a word is the link's. The
+syndrome banks are two-port (one read, one write with a bit mask). Only bits
+15:0 of a syndrome word are used, and the functional port masks bits 45:16.
+
+Every macro sits behind a wrapper (``ppu_mem_*``) that holds the memory test
+multiplexer, the March C- controller, the error latch, and one clock gate on
+each of the macro's clock pins, enabled by that port's access. Macro power then
+follows the access rate.
+
+Sector timeline
+---------------
+
+Cycle 0 is the cycle that captures ``sin_sos``. Normal operation of one sector:
+
+================ ================================= ======================================
+Cycles           Phase                             Unit
+================ ================================= ======================================
+0 to 3,583       load: 3,072 beats                 ``ppu_sector_in``, ``ppu_syndrome_build``
+after last beat  syndrome drain, check scan        ``ppu_syndrome_build``, ``ppu_check_scan``
+                 expansion and ranking             ``ppu_walk_lane`` x ``LANES``, ``ppu_ranker``
+                 trials                            ``ppu_flip_trial``, lanes
+                 undo, if not fixed                ``ppu_flip_trial``
+9,216 to 9,791   output: 576 beats                 ``ppu_sector_out``
+================ ================================= ======================================
+
+``ppu_sector_ctrl`` sequences the phases and counts the latency. The next
+sector's load may start in cycle 9,216 and so overlaps this sector's output.
+Both use the reliability banks. The output reads win a bank, and the load's
+one-word write buffer per bank absorbs the conflict, since the output reads at
+most 6 of the 12 banks in a cycle and runs ahead of the load (64 bits a cycle
+against 12). Processing of a sector never overlaps another sector's load or
+output.
+
+With 8 lanes, a sector with up to 64 unsatisfied checks is expanded, ranked and
+given 256 trials within 5,500 cycles of its last input beat. The budget:
+
+====================================== ========================== ===============================
+Phase                                  Cycles                     Bound
+====================================== ========================== ===============================
+syndrome drain and check scan          60                         32 words on 8 banks in parallel
+expansion and ranking                  1,400 (2,304 if no read    6,912 syndrome reads on 8
+                                       merges)                    banks at about 60% use
+trials                                 600                        8 syndrome reads each, plus
+                                                                  re-evaluation after commits
+undo                                   100                        64 log entries at most
+total                                  2,160 (3,060 at worst)     5,500
+====================================== ========================== ===============================
+
+A hard deadline cuts the trial phase short: no trial retires after cycle 8,960
+of the sector, and the outcome is decided from the trials retired by then. The
+deadline leaves 256 cycles for the undo and the output pipeline.
+
+Processing
+----------
+
+This section is the exact algorithm. The reference model (``model/``) follows
+it, and the RTL must give the same output bits, ``sout_fixed``, ``LAST`` and
+trial count for every sector that keeps to the link rules.
+
+Syndrome and check scan
+^^^^^^^^^^^^^^^^^^^^^^^
+
+During the load, ``ppu_syndrome_build`` XORs each beat's hard decisions into
+the syndrome banks, so that at the end of the load each bank holds its row's
+syndrome. It keeps two word registers per row, one for the tail of the current
+column's sweep and one for the head of the next, because 512 is not a multiple
+of 12 and 48 beats a sector cross a column boundary. A finished word enters a
+4-entry queue in front of its bank, which drains as read, XOR and masked write.
+Words not yet written in this sector read as zero, which clears the banks
+without a separate pass.
+
+``ppu_check_scan`` then reads all 256 syndrome words and counts ``U``.
+
+* ``U = 0``: the sector is fixed as received. No trials run.
+* ``U > 64``: the sector is passed through unfixed. No expansion or trials run.
+* Otherwise the unsatisfied checks are queued by row, in ascending check index.
+
+Expansion and ranking
+^^^^^^^^^^^^^^^^^^^^^
+
+The candidates are all variables that lie in at least one unsatisfied check,
+each taken once. The score of a variable is::
+
+    score = 16 * d - reliability
+
+where ``d`` (1 to 4) is the number of its checks that are unsatisfied after the
+load, and ``reliability`` is its 4-bit field. The ranker orders candidates by
+score, highest first, and equal scores by the lower code bit index. It keeps the
+first 32 as ranks 0 to ``K - 1`` (``K`` is at most 32). The ranked list does
+not depend on the order of expansion.
+
+The lanes expand in lockstep, up to ``LANES`` unsatisfied checks of one row at
+a time. Each step reads one row table entry and one column table word for all
+lanes, and each lane reads its variable's reliability word and the 3 other
+checks of the variable. Reads of one syndrome word by several lanes merge into
+one access. A lane keeps the variable's 4 check addresses with its score, and
+the ranker stores them with the candidate.
+
+Trial order
+^^^^^^^^^^^
+
+The trial list has ``T = min(32 * LANES, K + K(K-1)/2)`` entries:
+
+1. the singles ``{0}``, ``{1}``, ..., ``{K-1}`` in rank order, then
+2. the pairs ``{a, b}`` with ``a < b < K``, in order of rank sum ``a + b``,
+   and within one rank sum in order of ``a``.
+
+With 8 lanes and 32 candidates, the list has 32 singles and 224 pairs. Rank
+sum 29 begins at pair 211 with ``{0, 29}``, and the last trial is ``{13, 16}``,
+so the budget ends inside rank sum 29.
+
+Trial evaluation and commit
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Trials are judged in list order against the current syndrome ``S`` and its
+count ``U``. For trial ``t`` with flip set ``F``:
+
+1. Each check of each variable in ``F`` is toggled once per occurrence. A check
+   that two variables of a pair share is toggled twice, which leaves it as it
+   was.
+2. ``U'`` is ``U`` plus one for each toggled check that is satisfied in ``S``
+   and minus one for each that is unsatisfied.
+3. If ``U' = 0``, the trial is committed and the trial phase ends: the sector
+   is fixed.
+4. Else if ``U' < U``, the trial is committed tentatively.
+5. Else nothing changes.
+
+A commit toggles the checks in the syndrome banks, toggles the hard decisions
+of the variables in ``F`` in the reliability banks, and appends the variables
+to the flip log. A variable that an earlier commit flipped is flipped back if
+a later committed trial holds it; no trial is skipped for that reason.
+
+Each commit lowers ``U`` by at least 2 from at most 64, so a sector makes at
+most 32 commits and at most 64 flip log entries.
+
+The lanes evaluate up to ``LANES`` trials at once, but trials retire strictly
+in list order, and each is judged against the syndrome left by every earlier
+commit. A trial whose checks were read before an earlier commit changed one of
+them is evaluated again. A commit's toggles reach the next trial's syndrome
+read within 5 cycles. Every read of a reliability word for a flip waits until
+all earlier flips' writes to that word have completed, in commit and in undo,
+because two flips can fall in one 12-bit word and the bank has no write mask.
+The outcome thus does not depend on lane timing.
+
+End of the trial phase
+^^^^^^^^^^^^^^^^^^^^^^
+
+The trial phase ends when a trial makes ``U`` zero, when the list is exhausted,
+or at the deadline. The trials run are those retired, up to and including the
+last.
+
+* ``U = 0``: the sector is fixed. The banks hold the corrected hard decisions.
+* ``U > 0``: the flip log is replayed backwards. Each entry toggles its
+  variable's hard decision and its 4 checks again, which restores the banks to
+  the sector as received. The sector is sent unfixed.
+
+``ppu_sector_out`` reads the hard decisions from the banks at cycle 9,216 and
+sends them, with ``sout_fixed`` as decided.
+
+Units
+-----
+
+==================== =============================================================
+Unit                 Job
+==================== =============================================================
+ppu_top              ports, clock and reset wrappers, macros, test logic
+ppu_core             the sector datapath below
+ppu_sector_in        west edge; registers the link and writes each beat to its bank
+                     through a one-word buffer per bank
+ppu_syndrome_build   builds the syndrome during the load
+ppu_check_scan       counts ``U`` and queues the unsatisfied checks
+ppu_walk_lane        expansion and trial evaluation, ``LANES`` copies
+ppu_bank_xbar        arbitrates the banks among lanes and the flip trial unit;
+                     registered on the bank side and on the lane side
+ppu_ranker           best 32 candidates, sorted, duplicates dropped
+ppu_flip_trial       trial order, dispatch, retirement, commit, flip log, undo
+ppu_sector_out       east edge; reads the corrected decisions, 64 bits a beat
+ppu_sector_ctrl      phase sequencer, latency counter, deadline, table access
+ppu_axi_regs         AXI4-Lite slave, statistics registers, table access requests
+ppu_mem_rel/syn/col/row wrappers of the four macro types
+ppu_mbist_ctrl       March C- controller and error latch, one per macro
+ppu_mbist_seq        staggered group start and status collection
+ppu_tap              IEEE 1149.1 TAP
+ppu_clock_gate       wrapper of the integrated clock gate cell
+ppu_sync             two-flop synchronizer
+ppu_reset_sync       reset synchronizer, asynchronous assert, synchronous release
+==================== =============================================================
+
+``LANES`` is the sizing parameter in ``ppu_pkg``. It may be 4 to 10. The trial
+budget is ``32 * LANES`` trials a sector.
+
+Clocks and resets
+-----------------
+
+``clk`` runs the core and the memory test. ``axi_clk`` is ``clk`` divided by two
+in the SoC, with its rising edges on every other ``clk`` rising edge at the
+block boundary. Both are plain clocks on their ports with one origin, so the
+timer checks paths between them as synchronous with 714 ps from a ``clk`` edge
+to the next ``axi_clk`` edge. A signal from ``clk`` to ``axi_clk`` that must be
+seen once is held for 2 ``clk`` cycles.
+
+The two clock trees are built apart. After the trees are built, the flow delays
+the root of ``axi_clk`` until its mean insertion at SS is within 20 ps of that of
+``clk``, so that the crossings keep their 714 ps.
+
+``tap_tck`` is asynchronous. Every crossing to or from it goes through
+``ppu_sync`` or is held data qualified by a synchronized flag. In every mode
+these paths are bounded by ``set_max_delay`` of 700 ps with hold not checked.
+
+Each reset port drives a ``ppu_reset_sync`` in its domain. Logic behind it uses
+the synchronized reset synchronously, because the kit's scan flop has no reset
+pin. Only the reset synchronizers and the TAP use asynchronous resets, and they
+are not scanned. ``ppu_clock_gate`` ORs the domain's synchronized reset into its
+enable, so that a synchronous reset reaches registers behind a closed gate. The
+minimum reset lengths and what each reset does alone are in the interface note.
+
+Table access handshake
+^^^^^^^^^^^^^^^^^^^^^^
+
+``ppu_axi_regs`` passes a table access to the core as a four-phase handshake:
+it raises a request with the address and data, ``ppu_sector_ctrl`` performs the
+access once and raises an acknowledge with the read data and an error flag, and
+both drop in turn. The AXI side checks the core's reset before it raises the
+request, and gives up with SLVERR if it sees the core in reset while the
+acknowledge is still low. Both sides sample the same synchronized reset on the
+same ``clk`` edge, so the access is either performed and acknowledged, or
+neither.
+
+Test
+----
+
+Scan
+^^^^
+
+The core has full scan in 24 chains on ``scan_in`` and ``scan_out``, stitched
+by placement after the first global placement and balanced to within 2 flops.
+Each chain holds its ``clk`` flops and then its ``axi_clk`` flops, with a
+lockup latch where it crosses. The TAP and the reset synchronizers are not
+scanned. In shift mode both clocks carry the 200 MHz tester clock.
+
+``SCAN_CFG`` selects, only while ``scan_mode`` is 1, whether the clock gates
+are forced on during capture, and whether the core and AXI resets are held
+released during capture or follow their ports. In shift, the gates are open
+(``scan_en``) and the resets are held released.
+
+Memory test
+^^^^^^^^^^^
+
+Each macro has its own March C- controller::
+
+    {up/down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up/down (r0)}
+
+The elements are numbered 0 to 5. A word of all zeros is ``0`` and all ones is
+``1``. A read and its write at one address take two cycles, so a macro of ``N``
+words takes ``10N`` cycles and a few more to drain. The two-port syndrome banks
+write through the write port, with the mask all ones, and read through the read
+port. Each controller's error latch holds its first failing read: the address,
+the element and the lowest failing bit.
+
+The controllers start in two groups, the second when the first is done. Each
+group holds six reliability banks, and the smaller macros are split so that
+both take about 2,600 cycles: 5,200 for the whole test, under the 6,000 cycle
+target. A group draws at most 6 x 1.5 + 8 x 0.8 = 15.4 mW of macro power, below
+the trial phase (see Power).
+
+The start comes from the TAP (``MBIST_CTRL.start``) through a synchronizer, and
+acts only while ``scan_mbist_en`` is 1. The memory test multiplexers are also
+gated by ``scan_mbist_en``. An unreset TAP can therefore never start a test in
+functional operation.
+
+Modes
+^^^^^
+
+======== ========================================================= ==============
+Mode     Use                                                       Clocks
+======== ========================================================= ==============
+func     sector processing                                         ``clk`` 1.4 GHz
+shift    scan load and unload                                      200 MHz
+capture  at-speed scan capture                                     ``clk`` 1.4 GHz
+mbist    memory test                                               ``clk`` 1.4 GHz
+======== ========================================================= ==============
+
+Floorplan
+---------
+
+The outline is a rectangle at 1.6:1, long side east-west, at 62% utilization of
+synthesized cells and macros. The macros take 10,307 um2 (12 x 702 + 8 x 102 +
+361 + 2 x 351). The run record of the first synthesis gives the cell area and
+the resulting core.
+
+Data flows west to east. The sector input, the syndrome builder and the two
+tables sit at the west end, the lanes, crossbar, ranker and flip trial unit in
+the middle, and the output formatter at the east end. The AXI4-Lite slave is at
+the north edge, the TAP, memory test sequencer and scan ports at the south edge.
+
+* The fakeram signal pins are all on the left edge (M4), 139 pins over 41.6 um
+  on a 256x64. The 12 reliability banks sit in two rows of six in mirrored
+  pairs (``MY`` beside ``R0``) that share one pin channel. No bank pin is more
+  than 100 um (Manhattan) from the crossbar register that serves it.
+* The 8 syndrome banks sit beside the flip trial unit, because the 5-cycle
+  commit loop runs through them.
+* Each pin channel holds the wrapper's test multiplexer and controller, and room
+  for about five hold buffers on each input.
+* Signals route on M1 to M7. The supply grid is on M8 and M9 under a bump array
+  of 50 um pitch with VDD and VSS alternating. Straps on M5 and M6 reach the
+  macros' M4 supply pins.
+* ``clk`` enters at the middle of the west edge, ``axi_clk`` at the north edge,
+  and ``tap_tck`` at the south edge. The SRAM clock pins join the register tree
+  after it is built.
+
+Power
+-----
+
+The sheet gives 1.5 mW per 256x64 macro and 0.8 mW per smaller macro when
+enabled every cycle. The kit's Liberty views charge far more (1.345 pJ on every
+clock edge, 3.8 mW a pin at 1.4 GHz), so the flow derives run-time copies of the
+four macro views, outside the repository, whose clock energy gives the sheet's
+figures at one access a cycle. With the macro clocks gated, macro power then
+follows each macro's enable duty in the workload.
+
+Static IR drop is held to 3% per rail at 1.25 times the trial-phase power, which
+is 2.4% at the trial-phase power itself since static drop scales with current.
+The bumps sit directly over the block, so the block takes the whole budget. The
+drop in ``mbist`` mode is held to the same figure.
