@@ -1,0 +1,395 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+import time
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import ppu_model as model  # noqa: E402
+
+from ppu_model import BITS, CIRCULANT, COLUMNS  # noqa: E402
+
+SEED = 2718
+ATTEMPTS = 200
+ERROR_REL = 5
+
+
+class CaseError(Exception):
+    pass
+
+
+def require(condition, message):
+    if not condition:
+        raise CaseError(message)
+
+
+class Builder:
+    def __init__(self, code, lanes):
+        self.code = code
+        self.lanes = lanes
+        self.budget = model.CANDIDATES * lanes
+        self.four_cycles = self.find_four_cycles()
+
+    # CODE STRUCTURES
+
+    def find_four_cycles(self):
+        """Column pairs whose shift differences agree in two shared rows."""
+        shift = self.code.shift
+        found = []
+        for first in range(COLUMNS):
+            for second in range(first + 1, COLUMNS):
+                shared = sorted(set(self.code.column_rows[first]) & set(self.code.column_rows[second]))
+                deltas = [(shift[(row, second)] - shift[(row, first)]) % CIRCULANT for row in shared]
+                for delta in sorted(set(deltas)):
+                    if deltas.count(delta) == 2:
+                        found.append((first, second, delta))
+        return found
+
+    def checks(self, bit):
+        return set(int(c) for c in self.code.var_checks[bit])
+
+    def four_cycle_pair(self, rng, taken_checks):
+        while True:
+            first, second, delta = rng.choice(self.four_cycles)
+            offset = rng.randrange(CIRCULANT)
+            pair = [first * CIRCULANT + offset, second * CIRCULANT + (offset + delta) % CIRCULANT]
+            checks = self.checks(pair[0]) | self.checks(pair[1])
+            if len(checks) == 6 and not checks & taken_checks:
+                taken_checks |= checks
+                return pair
+
+    def six_cycle_triple(self, rng, taken_checks):
+        """Three bits that share one check pairwise, in three different checks."""
+        code = self.code
+        while True:
+            x = rng.randrange(BITS)
+            first_check, second_check = rng.sample(sorted(self.checks(x)), 2)
+            ys = [int(v) for v in code.check_vars[first_check] if v != x]
+            zs = [int(v) for v in code.check_vars[second_check] if v != x]
+            rng.shuffle(ys)
+            for y in ys:
+                for z in zs:
+                    shared = [self.checks(x) & self.checks(y), self.checks(x) & self.checks(z),
+                              self.checks(y) & self.checks(z)]
+                    if any(len(s) != 1 for s in shared) or len(set().union(*shared)) != 3:
+                        continue
+                    checks = self.checks(x) | self.checks(y) | self.checks(z)
+                    if checks & taken_checks:
+                        continue
+                    taken_checks |= checks
+                    return [x, y, z]
+
+    def isolated(self, rng, count, taken_checks, among=None):
+        bits = []
+        while len(bits) < count:
+            bit = rng.choice(among) if among else rng.randrange(BITS)
+            checks = self.checks(bit)
+            if bit in bits or checks & taken_checks:
+                continue
+            taken_checks |= checks
+            bits.append(bit)
+        return bits
+
+    # SECTORS
+
+    def codeword(self, rng, include=(), exclude=()):
+        """Whole circulant columns whose base columns sum to zero."""
+        chosen = set(include) | {c for c in range(COLUMNS) if c not in include and c not in exclude
+                                 and rng.random() < 0.5}
+        free = [c for c in range(COLUMNS) if c not in include and c not in exclude]
+        residue = 0
+        for column in chosen:
+            residue ^= self.code.base_column(column)
+
+        # cancel the residue with free columns (GF(2) elimination on 8-bit vectors)
+        basis = {}
+        for column in free:
+            vector, members = self.code.base_column(column), {column}
+            while vector:
+                pivot = vector.bit_length() - 1
+                if pivot not in basis:
+                    basis[pivot] = (vector, members)
+                    break
+                vector ^= basis[pivot][0]
+                members = members ^ basis[pivot][1]
+        while residue:
+            pivot = residue.bit_length() - 1
+            require(pivot in basis, "codeword residue outside the span of the free columns")
+            residue ^= basis[pivot][0]
+            chosen ^= basis[pivot][1]
+
+        bits = np.zeros(BITS, dtype=np.uint8)
+        for column in chosen:
+            bits[column * CIRCULANT:(column + 1) * CIRCULANT] = 1
+        require(not self.code.syndrome(bits).any(), "codeword with nonzero syndrome")
+        return bits
+
+    def reliability(self, rng):
+        numbers = np.random.default_rng(rng.getrandbits(64))
+        rel = numbers.integers(8, 16, BITS)
+        weak = numbers.random(BITS) < 0.08
+        rel[weak] = numbers.integers(3, 8, int(weak.sum()))
+        return rel.astype(np.uint8)
+
+    def sector(self, rng, errors, include=(), exclude=()):
+        hard = self.codeword(rng, include, exclude)
+        rel = self.reliability(rng)
+        for bit in errors:
+            hard[bit] ^= 1
+            rel[bit] = rng.randint(0, ERROR_REL)
+        return hard, rel
+
+    def solve_syndrome(self, target_checks):
+        """Hard decisions with exactly the target syndrome, by elimination over GF(2)."""
+        target = 0
+        for check in target_checks:
+            target |= 1 << check
+        basis = {}
+
+        def reduce(vector, combination):
+            while vector:
+                pivot = (vector & -vector).bit_length() - 1
+                if pivot not in basis:
+                    return vector, combination, pivot
+                vector ^= basis[pivot][0]
+                combination ^= basis[pivot][1]
+            return 0, combination, None
+
+        for column in range(COLUMNS):
+            for offset in range(CIRCULANT):
+                bit = column * CIRCULANT + offset
+                vector = 0
+                for check in self.checks(bit):
+                    vector |= 1 << check
+                vector, combination, pivot = reduce(vector, 1 << bit)
+                if vector:
+                    basis[pivot] = (vector, combination)
+            rest, combination, _ = reduce(target, 0)
+            if not rest:
+                bits = np.array([(combination >> bit) & 1 for bit in range(BITS)], dtype=np.uint8)
+                require(set(np.flatnonzero(self.code.syndrome(bits))) == set(target_checks), "solver error")
+                return bits
+        raise CaseError("target syndrome is not reachable")
+
+    # CASE PROPERTIES
+
+    def run(self, hard, rel, trials=None):
+        return model.process(self.code, hard, rel, self.lanes, trials)
+
+    def fixed_by_singles(self, result):
+        return result.fixed and result.log and all(len(t.ranks) == 1 for t in result.log)
+
+    def fixed_by_pair(self, result, alone=False):
+        if not (result.fixed and result.log and len(result.log[-1].ranks) == 2):
+            return False
+        return not alone or all(t.decision == "reject" for t in result.log[:-1])
+
+    def unfixable(self, result, hard):
+        return (not result.fixed and 2 <= result.initial_u <= model.MAX_UNSAT
+                and result.trials == self.budget and np.array_equal(result.out, hard))
+
+
+# CASES
+
+def case_clean(builder, rng):
+    hard, rel = builder.sector(rng, [])
+    result = builder.run(hard, rel)
+    require(result.initial_u == 0 and result.fixed and result.trials == 0, "clean: not a clean sector")
+    return hard, rel, result
+
+
+def case_single(builder, rng):
+    errors = builder.isolated(rng, 1, set())
+    hard, rel = builder.sector(rng, errors)
+    result = builder.run(hard, rel)
+    require(builder.fixed_by_singles(result) and result.trials == 1, "single: not fixed by one flip")
+    return hard, rel, result
+
+
+def case_pair(builder, rng):
+    errors = builder.four_cycle_pair(rng, set())
+    hard, rel = builder.sector(rng, errors)
+    result = builder.run(hard, rel)
+    require(builder.fixed_by_pair(result, alone=True), "pair: not fixed by a pair alone")
+    return hard, rel, result
+
+
+def case_unfixable(builder, rng):
+    taken = set()
+    errors = builder.six_cycle_triple(rng, taken) + builder.isolated(rng, 5, taken)
+    hard, rel = builder.sector(rng, errors)
+    result = builder.run(hard, rel)
+    require(builder.unfixable(result, hard), "unfixable: fixed or budget not used")
+    require(len(result.flip_log) > 1, "unfixable: nothing to undo")
+    return hard, rel, result
+
+
+def case_exact64(builder, rng):
+    hard, rel = builder.sector(rng, builder.isolated(rng, 16, set()))
+    result = builder.run(hard, rel)
+    require(result.initial_u == 64 and result.trials > 0 and result.fixed, "exact64: U is not 64 or not fixed")
+    return hard, rel, result
+
+
+def case_over64(builder, rng):
+    hard, rel = builder.sector(rng, builder.isolated(rng, 17, set()))
+    result = builder.run(hard, rel)
+    require(result.initial_u > 64 and result.trials == 0 and not result.fixed
+            and np.array_equal(result.out, hard), "over64: not passed through")
+    return hard, rel, result
+
+
+def case_row64(builder, rng):
+    row = rng.randrange(model.ROWS)
+    target = [row * CIRCULANT + j for j in rng.sample(range(CIRCULANT), 64)]
+    hard = builder.codeword(rng) ^ builder.solve_syndrome(target)
+    rel = builder.reliability(rng)
+    result = builder.run(hard, rel)
+    require(result.initial_u == 64 and {c // CIRCULANT for c in result.unsat} == {row} and result.trials > 0,
+            "row64: syndrome is not 64 checks of one row")
+    return hard, rel, result
+
+
+def case_beat42(builder, rng):
+    code = builder.code
+    shared = sorted(set(code.column_rows[0]) & set(code.column_rows[1]))
+    require(shared, "beat42: columns 0 and 1 share no row")
+    tail = list(range(42 * 12, CIRCULANT))
+    head = list(range(CIRCULANT, 43 * 12))
+    errors = rng.sample(tail, 2) + rng.sample(head, 2)
+    hard, rel = builder.sector(rng, errors, include=(0,), exclude=(1,))
+    result = builder.run(hard, rel)
+    require(result.fixed and result.trials > 0, "beat42: not fixed")
+    return hard, rel, result
+
+
+def case_two_in_word(builder, rng):
+    errors = [24, 25]
+    require(len(builder.checks(24) | builder.checks(25)) == 8, "two_in_word: bits 24 and 25 share a check")
+    hard, rel = builder.sector(rng, errors)
+    result = builder.run(hard, rel)
+    require(result.initial_u == 8 and result.fixed, "two_in_word: not fixed")
+    return hard, rel, result
+
+
+def case_tie(builder, rng, singles=3):
+    taken = set()
+    errors = builder.isolated(rng, singles, taken) + builder.four_cycle_pair(rng, taken)
+    hard, rel = builder.sector(rng, errors)
+    result = builder.run(hard, rel)
+    require(builder.fixed_by_pair(result) and result.log[-1].ranks == (singles, singles + 1),
+            "tie: not fixed by the expected pair")
+    require(sum(t.decision == "fix" for t in result.log) == 1, "tie: more than one fixing trial")
+
+    # the same sector with the opposite order inside a rank sum must end differently
+    order = model.trial_list(len(result.ranked), builder.lanes)
+    swapped = sorted(order, key=lambda ranks: (len(ranks), sum(ranks), -ranks[0]))
+    other = builder.run(hard, rel, swapped)
+    require((other.fixed, other.trials) != (result.fixed, result.trials), "tie: order inside a rank sum has no effect")
+    return hard, rel, result
+
+
+def work_case(kind, isolated=0):
+    def build(builder, rng):
+        taken = set()
+        errors = []
+        if kind == "pair":
+            errors += builder.four_cycle_pair(rng, taken)
+        if kind == "unfixable":
+            errors += builder.six_cycle_triple(rng, taken)
+        if kind == "shared":
+            first = builder.isolated(rng, 1, set())[0]
+            check = rng.choice(sorted(builder.checks(first)))
+            partners = [int(v) for v in builder.code.check_vars[check]
+                        if v != first and len(builder.checks(int(v)) & builder.checks(first)) == 1]
+            errors += [first, rng.choice(partners)]
+            taken |= builder.checks(errors[0]) | builder.checks(errors[1])
+        errors += builder.isolated(rng, isolated, taken)
+        hard, rel = builder.sector(rng, errors)
+        result = builder.run(hard, rel)
+        if kind == "clean":
+            require(result.initial_u == 0, "work: not clean")
+        elif kind in ("single", "shared"):
+            require(builder.fixed_by_singles(result), "work: not fixed by singles")
+        elif kind == "pair":
+            require(builder.fixed_by_pair(result), "work: not fixed by a pair")
+        else:
+            require(builder.unfixable(result, hard), "work: not unfixable")
+        return hard, rel, result
+    return build
+
+
+CASES = [
+    ("clean", case_clean),
+    ("single", case_single),
+    ("pair", case_pair),
+    ("unfixable", case_unfixable),
+    ("exact64", case_exact64),
+    ("over64", case_over64),
+    ("row64", case_row64),
+    ("beat42", case_beat42),
+    ("two_in_word", case_two_in_word),
+    ("tie", case_tie),
+    ("work0", work_case("single", 3)),
+    ("work1", work_case("pair", 2)),
+    ("work2", work_case("clean")),
+    ("work3", work_case("unfixable", 3)),
+    ("work4", work_case("single", 16)),
+    ("work5", work_case("pair")),
+    ("work6", work_case("shared")),
+    ("work7", work_case("unfixable", 10)),
+]
+
+
+def search(builder, name, build, seed):
+    """Retry with derived seeds until the case has its property."""
+    for attempt in range(ATTEMPTS):
+        rng = random.Random(f"{seed}:{name}:{attempt}")
+        try:
+            return build(builder, rng) + (attempt + 1,)
+        except CaseError as error:
+            reason = error
+    raise SystemExit(f"{name}: no sector found in {ATTEMPTS} attempts ({reason})")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lanes", type=int, help="default: LANES of the RTL package")
+    parser.add_argument("--out", default=os.path.join(model.REPO, "tests", "cases"))
+    parser.add_argument("--seed", type=int, default=SEED)
+    args = parser.parse_args(argv)
+
+    start = time.time()
+    lanes = args.lanes or model.read_lanes()
+    code = model.make_code(random.Random(f"{args.seed}:code"))
+    builder = Builder(code, lanes)
+    require(builder.four_cycles, "the code has no 4-cycle, so no pair case can be built")
+    os.makedirs(args.out, exist_ok=True)
+
+    # tables, read back through the model
+    model.write_hex(os.path.join(args.out, "code_column.hex"), code.column_words(), 16)
+    model.write_hex(os.path.join(args.out, "code_row.hex"), code.row_words(), 8)
+    require(model.load_code(args.out).shift == code.shift, "tables do not read back")
+
+    print(f"lanes {lanes}, seed {args.seed}")
+    print(f"{'case':12s} {'U':>5s} {'fixed':>5s} {'trials':>6s} {'tries':>5s}")
+    for name, build in CASES:
+        hard, rel, result, tries = search(builder, name, build, args.seed)
+        stem = os.path.join(args.out, name)
+        model.write_hex(stem + ".in.hex", model.input_words(hard, rel), 15)
+        model.write_hex(stem + ".out.hex", model.output_words(result.out), 16)
+        model.write_hex(stem + ".exp.hex", result.expected_words(), 8)
+
+        # the written beats must give the same result
+        again = model.process(code, *model.parse_input(model.read_hex(stem + ".in.hex")), lanes)
+        require(again.expected_words() == result.expected_words()
+                and np.array_equal(again.out, result.out), f"{name}: written sector reads back differently")
+        print(f"{name:12s} {result.initial_u:5d} {int(result.fixed):5d} {result.trials:6d} {tries:5d}")
+    print(f"generated in {time.time() - start:.1f} s")
+
+
+if __name__ == "__main__":
+    main()
