@@ -1,0 +1,80 @@
+include tools/tools.mk
+
+.PHONY: all synth floorplan place check clean FORCE
+all: place
+
+# CONTENT STAMPS
+# A stage depends on the stamps of its inputs. A stamp is rewritten only when the sha256 of its file
+# changes, so a stage reruns on a change of content and never on a date alone.
+STAMPS := build/stamps
+stamps = $(addprefix $(STAMPS)/,$(addsuffix .sha,$(1)))
+
+$(STAMPS)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/tools.sha: FORCE
+	@mkdir -p $(@D)
+	@($(TOOL_VERSIONS)) 2>&1 | grep -v '^generated-by' | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/rtl_files.sha: FORCE
+	@mkdir -p $(@D)
+	@echo $(RTL_FILES) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PRECIOUS: $(STAMPS)/%.sha
+
+# SYNTHESIS
+# The file list of the RTL, in compilation order. The macro models are for simulation only.
+RTL_FILES := $(shell cat rtl/files.f)
+FLOW_SDC := constraints/ppu_flow.sdc constraints/ppu_clocks.tcl constraints/ppu_ports.tcl constraints/ppu_exceptions.tcl
+MODES := func shift capture mbist
+
+synth: build/synth/ppu_top.v
+
+build/synth/ppu_top.v: $(call stamps,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl) $(STAMPS)/rtl_files.sha $(STAMPS)/tools.sha
+	@mkdir -p build/synth
+	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/ppu_flow.sdc SYNTH_OUT=build/synth \
+	    $(SYNTH) > build/synth/synth.log 2>&1 || (tail -40 build/synth/synth.log; exit 1)
+	@grep -h 'FLOW-040' build/synth/synth.log
+
+# LAYOUT
+# Each stage starts from the database that the stage before it saved, and saves its own as .odb and .def.
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl
+LOGS := build/flow/logs
+run_stage = @mkdir -p $(LOGS); $(PNR) $(1) > $(LOGS)/$(2).log 2>&1 || (tail -40 $(LOGS)/$(2).log; exit 1)
+
+floorplan: build/flow/3_pdn.odb
+
+build/flow/1_floorplan.odb: $(call stamps,build/synth/ppu_top.v flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC)) $(STAMPS)/tools.sha
+	$(call run_stage,flow/floorplan.tcl,1_floorplan)
+	@grep -h '^Floorplan:' $(LOGS)/1_floorplan.log
+
+build/flow/2_scan.odb: $(call stamps,build/flow/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)) $(STAMPS)/tools.sha
+	$(call run_stage,flow/scan_swap.tcl,2_scan)
+	@grep -h '^Scan swap:' $(LOGS)/2_scan.log
+
+build/flow/3_pdn.odb: $(call stamps,build/flow/2_scan.odb flow/pdn.tcl $(FLOW_COMMON)) $(STAMPS)/tools.sha
+	$(call run_stage,flow/pdn.tcl,3_pdn)
+
+place: build/flow/4_place.odb build/flow/place.png $(foreach mode,$(MODES),build/flow/reports/place_$(mode).rpt)
+
+build/flow/4_place.odb: $(call stamps,build/flow/3_pdn.odb flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC)) $(STAMPS)/tools.sha
+	$(call run_stage,flow/place.tcl,4_place)
+
+build/flow/reports/place_%.rpt: $(call stamps,build/flow/4_place.odb flow/report_mode.tcl $(FLOW_COMMON) constraints/ppu_%.sdc $(FLOW_SDC)) $(STAMPS)/tools.sha
+	@mkdir -p build/flow/reports
+	MODE=$* $(PNR) flow/report_mode.tcl > $(LOGS)/report_$*.log 2>&1 || (tail -40 $(LOGS)/report_$*.log; exit 1)
+
+build/flow/place.png: $(call stamps,build/flow/4_place.odb flow/picture.tcl)
+	$(PICTURE) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
+
+# CHECKS
+check: build/flow/4_place.odb
+	python3 scripts/check_floorplan.py build/flow/4_place.def --settings flow/settings.tcl
+
+
+clean:
+	rm -rf build/synth build/flow build/stamps

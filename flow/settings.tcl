@@ -1,0 +1,37 @@
+# FLOORPLAN
+set core_utilization 0.62          ;# of synthesized cell area plus macro area
+set core_aspect 1.6                ;# width over height, long side east-west
+set core_margin 1.08               ;# die edge to core, two rows
+set macro_halo 2.16                ;# keep-out around every macro, also the rows' halo for taps
+set channel_width 21.6             ;# pin channel between a mirrored pair of reliability banks
+set channel_density 50             ;# percent, leaves room in the pin channels for hold buffers
+set tap_distance 25
+set bank_register_pattern {^u_core\.u_process\.u_xbar\.}   ;# crossbar registers that serve the bank pins
+set bank_mouth_width 12.0          ;# the bank registers' fence reaches this far beside a channel
+set bank_fence_fill 0.5            ;# share of the fence that the bank registers fill
+
+# PINS
+# Port name prefixes and the edge that holds them; the first prefix that fits counts.
+set pin_sides {
+    sin_ west clk west rst_n west
+    sout_ east
+    axi_ north
+    tap_ south scan_ south
+}
+set pin_layer_horizontal M4        ;# west and east edges
+set pin_layer_vertical M5          ;# north and south edges
+
+# POWER GRID
+set bump_pitch 50.0
+set bump_offset 25.0                ;# first bump column and row from the die origin
+
+# ROUTING
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# PLACEMENT
+set place_density 0.70
+
+# SCAN
+set scan_exclude {u_tap.* *reset_sync.*}   ;# instance names kept out of the chains
+set scan_unclocked_by tap_tck               ;# flops on this clock port are the TAP's
