@@ -1,0 +1,361 @@
+// Counts the unsatisfied checks after the load and lists up to 64 of them in ascending order.
+module ppu_check_scan import ppu_pkg::*; (
+  input  logic                         clk,
+  input  logic                         reset,
+
+  input  logic                         start,
+  input  logic [SYN_BANKS-1:0][31:0]   written,
+
+  output logic [SYN_BANKS-1:0]         syn_rd_en,
+  output logic [SYN_BANKS-1:0][4:0]    syn_rd_addr,
+  input  logic [SYN_BANKS-1:0][15:0]   syn_rd_data,
+
+  output logic                         done,
+  output logic [12:0]                  unsat_total,
+  output logic [MAX_UNSAT-1:0][11:0]   unsat_checks
+);
+
+  localparam int FIFO_DEPTH = 5;
+  localparam int SLOT_BITS = $clog2(MAX_UNSAT + 1);
+
+  // COUNT PASS
+  // All 32 words of the eight banks are read in lockstep and counted per row.
+  logic       counting;
+  logic [4:0] count_word;
+  logic       count_issue;
+  logic [7:0] count_stage;     // marks the last word on its way to the offsets
+
+  assign count_issue = counting;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      counting <= 1'b0;
+      count_word <= '0;
+      count_stage <= '0;
+    end else begin
+      count_stage <= {count_stage[6:0], counting & (count_word == 5'd31)};
+      if (start) begin
+        counting <= 1'b1;
+        count_word <= '0;
+      end else if (counting) begin
+        count_word <= count_word + 5'd1;
+        if (count_word == 5'd31) begin
+          counting <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // READ PIPELINE
+  logic                       list_active;
+  logic [SYN_BANKS-1:0]       list_issue;
+  logic [SYN_BANKS-1:0][4:0]  list_addr;
+  logic [SYN_BANKS-1:0]       read_written;
+  logic [SYN_BANKS-1:0]       wait_valid;
+  logic [SYN_BANKS-1:0][4:0]  wait_addr;
+  logic [SYN_BANKS-1:0]       wait_written;
+  logic [SYN_BANKS-1:0]       data_valid;
+  logic [SYN_BANKS-1:0][4:0]  data_addr;
+  logic [SYN_BANKS-1:0]       data_written;
+  logic [SYN_BANKS-1:0][15:0] data_word;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      syn_rd_en <= '0;
+      wait_valid <= '0;
+      data_valid <= '0;
+    end else begin
+      syn_rd_en <= {SYN_BANKS{count_issue}} | list_issue;
+      wait_valid <= syn_rd_en;
+      data_valid <= wait_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < SYN_BANKS; r++) begin
+      syn_rd_addr[r] <= count_issue ? count_word : list_addr[r];
+      read_written[r] <= written[r][count_word];
+      wait_addr[r] <= syn_rd_addr[r];
+      wait_written[r] <= read_written[r];
+      data_addr[r] <= wait_addr[r];
+      data_written[r] <= wait_written[r];
+      if (wait_valid[r]) begin
+        data_word[r] <= syn_rd_data[r];
+      end
+    end
+  end
+
+  // TALLY
+  // A word not written in this sector counts as zero.
+  logic [SYN_BANKS-1:0][15:0] counted_word;
+  logic [SYN_BANKS-1:0]       tally_valid;
+  logic [SYN_BANKS-1:0][4:0]  tally;
+  logic [SYN_BANKS-1:0][9:0]  row_count;
+  logic [SYN_BANKS-1:0][31:0] nonzero;
+
+  always_comb begin
+    for (int r = 0; r < SYN_BANKS; r++) begin
+      counted_word[r] = data_written[r] ? data_word[r] : 16'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tally_valid <= '0;
+    end else begin
+      tally_valid <= data_valid & ~{SYN_BANKS{list_active}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < SYN_BANKS; r++) begin
+      tally[r] <= 5'($countones(counted_word[r]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < SYN_BANKS; r++) begin
+      if (start) begin
+        row_count[r] <= '0;
+      end else if (tally_valid[r]) begin
+        row_count[r] <= row_count[r] + 10'(tally[r]);
+      end
+      if (data_valid[r] && !list_active) begin
+        nonzero[r][data_addr[r]] <= |counted_word[r];
+      end
+    end
+  end
+
+  // OFFSETS
+  // Row r's checks start at the sum of the counts of the rows below it. Offsets are kept to 7 bits,
+  // which is exact whenever the list is built.
+  logic [10:0] sum01;
+  logic [10:0] sum23;
+  logic [10:0] sum45;
+  logic [10:0] sum67;
+  logic [11:0] sum0123;
+  logic [11:0] sum4567;
+  logic [6:0]  count0;
+  logic [6:0]  count2;
+  logic [6:0]  count4;
+  logic [6:0]  count6;
+  logic [6:0]  partial3;
+  logic [6:0]  partial45;
+  logic [6:0]  partial456;
+  logic [SYN_BANKS-1:0][SLOT_BITS-1:0] row_offset;
+  logic [12:0] total;
+
+  always_ff @(posedge clk) begin
+    count0 <= row_count[0][6:0];
+    count2 <= row_count[2][6:0];
+    count4 <= row_count[4][6:0];
+    count6 <= row_count[6][6:0];
+    sum01 <= 11'(row_count[0]) + 11'(row_count[1]);
+    sum23 <= 11'(row_count[2]) + 11'(row_count[3]);
+    sum45 <= 11'(row_count[4]) + 11'(row_count[5]);
+    sum67 <= 11'(row_count[6]) + 11'(row_count[7]);
+    sum0123 <= 12'(sum01) + 12'(sum23);
+    sum4567 <= 12'(sum45) + 12'(sum67);
+    partial3 <= sum01[6:0] + count2;
+    partial45 <= sum45[6:0];
+    partial456 <= sum45[6:0] + count6;
+    total <= 13'(sum0123) + 13'(sum4567);
+    row_offset[0] <= '0;
+    row_offset[1] <= count0;
+    row_offset[2] <= sum01[6:0];
+    row_offset[3] <= partial3;
+    row_offset[4] <= sum0123[6:0];
+    row_offset[5] <= sum0123[6:0] + count4;
+    row_offset[6] <= sum0123[6:0] + partial45;
+    row_offset[7] <= sum0123[6:0] + partial456;
+  end
+
+  // DECISION
+  logic decide;
+  logic list_fits;
+
+  assign decide = count_stage[7];
+  assign list_fits = (total != 13'd0) && (total <= 13'(MAX_UNSAT));
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      unsat_total <= total;
+    end
+  end
+
+  // LIST PASS
+  // Each row reads only its nonzero words, in ascending order, and offers its lowest check with the
+  // slot it takes in the row's own range of the list. Rows 0 to 3 share one write port and rows 4 to 7
+  // the other; the lowest row waiting on a port goes first. Two ports instead of eight keep the list
+  // writes small, at the cost of U/2 cycles when the checks are spread over the rows.
+  localparam int PORTS = 2;
+  localparam int ROWS_PER_PORT = SYN_BANKS / PORTS;
+
+  logic [SYN_BANKS-1:0]                 row_busy;
+  logic [SYN_BANKS-1:0]                 offer;
+  logic [SYN_BANKS-1:0]                 grant;
+  logic [SYN_BANKS-1:0][8:0]            offer_check;
+  logic [SYN_BANKS-1:0][SLOT_BITS-1:0]  offer_slot;
+  logic [PORTS-1:0]                     emit_valid;
+  logic [PORTS-1:0][11:0]               emit_entry;
+  logic [PORTS-1:0][SLOT_BITS-1:0]      emit_slot;
+
+  for (genvar r = 0; r < SYN_BANKS; r++) begin : g_row
+    logic [31:0]                  pending;
+    logic [4:0]                   next_word;
+    logic [2:0]                   inflight;
+    logic [FIFO_DEPTH-1:0]        fifo_valid;
+    logic [FIFO_DEPTH-1:0][4:0]   fifo_addr;
+    logic [FIFO_DEPTH-1:0][15:0]  fifo_word;
+    logic [2:0]                   fifo_count;
+    logic [3:0]                   low_bit;
+    logic [15:0]                  rest;
+    logic                         pop;
+    logic                         push;
+    logic [SLOT_BITS-1:0]         slot;
+
+    always_comb begin
+      next_word = '0;
+      for (int i = 31; i >= 0; i--) begin
+        if (pending[i]) begin
+          next_word = 5'(i);
+        end
+      end
+    end
+
+    always_comb begin
+      low_bit = '0;
+      for (int i = 15; i >= 0; i--) begin
+        if (fifo_word[0][i]) begin
+          low_bit = 4'(i);
+        end
+      end
+      rest = fifo_word[0] & ~(16'd1 << low_bit);
+    end
+
+    assign inflight = 3'(syn_rd_en[r] & list_active) + 3'(wait_valid[r] & list_active) + 3'(data_valid[r] & list_active);
+    assign fifo_count = 3'($countones(fifo_valid));
+    assign list_issue[r] = list_active & (|pending) & (fifo_count + inflight < 3'(FIFO_DEPTH));
+    assign list_addr[r] = next_word;
+    assign push = list_active & data_valid[r];
+    assign pop = grant[r] & (rest == 16'b0);
+    assign offer[r] = fifo_valid[0];
+    assign offer_check[r] = {fifo_addr[0], low_bit};
+    assign offer_slot[r] = slot;
+
+    always_ff @(posedge clk) begin
+      if (decide) begin
+        pending <= nonzero[r];
+      end else if (list_issue[r]) begin
+        pending[next_word] <= 1'b0;
+      end
+    end
+
+    // Entry 0 is the head; a pop shifts the entries down and a push fills the first free place.
+    always_ff @(posedge clk) begin
+      if (reset | decide) begin
+        fifo_valid <= '0;
+      end else begin
+        for (int i = 0; i < FIFO_DEPTH; i++) begin
+          if (pop) begin
+            fifo_valid[i] <= (i < FIFO_DEPTH - 1) ? fifo_valid[(i + 1) % FIFO_DEPTH] : 1'b0;
+          end
+          if (push && 3'(i) == fifo_count - 3'(pop)) begin
+            fifo_valid[i] <= 1'b1;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < FIFO_DEPTH; i++) begin
+        if (pop && i < FIFO_DEPTH - 1) begin
+          fifo_addr[i] <= fifo_addr[(i + 1) % FIFO_DEPTH];
+          fifo_word[i] <= fifo_word[(i + 1) % FIFO_DEPTH];
+        end
+        if (i == 0 && grant[r] && !pop) begin
+          fifo_word[0] <= rest;
+        end
+        if (push && 3'(i) == fifo_count - 3'(pop)) begin
+          fifo_addr[i] <= data_addr[r];
+          fifo_word[i] <= data_word[r];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (decide) begin
+        slot <= row_offset[r];
+      end else if (grant[r]) begin
+        slot <= slot + SLOT_BITS'(1);
+      end
+    end
+
+    assign row_busy[r] = (|pending) | (inflight != 3'd0) | fifo_valid[0];
+
+    assert property (@(posedge clk) disable iff (reset) !(push && fifo_count == 3'(FIFO_DEPTH) && !pop))
+      else $error("check list buffer of row %0d overflows", r);
+  end
+
+  // WRITE PORTS
+  always_comb begin
+    grant = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = ROWS_PER_PORT - 1; k >= 0; k--) begin
+        if (offer[p*ROWS_PER_PORT+k]) begin
+          grant[p*ROWS_PER_PORT +: ROWS_PER_PORT] = ROWS_PER_PORT'(1) << k;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset | decide) begin
+      emit_valid <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        emit_valid[p] <= |offer[p*ROWS_PER_PORT +: ROWS_PER_PORT];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < ROWS_PER_PORT; k++) begin
+        if (grant[p*ROWS_PER_PORT+k]) begin
+          emit_entry[p] <= {3'(p*ROWS_PER_PORT+k), offer_check[p*ROWS_PER_PORT+k]};
+          emit_slot[p] <= offer_slot[p*ROWS_PER_PORT+k];
+        end
+      end
+    end
+  end
+
+  // LIST
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < MAX_UNSAT; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (emit_valid[p] && emit_slot[p] == SLOT_BITS'(i)) begin
+          unsat_checks[i] <= emit_entry[p];
+        end
+      end
+    end
+  end
+
+  // DONE
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      list_active <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      if (decide) begin
+        list_active <= list_fits;
+        done <= ~list_fits;
+      end else if (list_active && !(|row_busy) && !(|emit_valid)) begin
+        list_active <= 1'b0;
+        done <= 1'b1;
+      end
+    end
+  end
+
+endmodule

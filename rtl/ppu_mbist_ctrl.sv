@@ -1,0 +1,194 @@
+// March C- controller for one macro, with its first-failure latch.
+module ppu_mbist_ctrl #(
+  parameter int DEPTH = 256,
+  parameter int WIDTH = 64,
+  parameter bit TWO_PORT = 1'b0,
+  localparam int ADDR_BITS = $clog2(DEPTH)
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 start,
+  output logic                 busy,
+  output logic                 done,
+  output logic                 fail,
+  output logic [ADDR_BITS-1:0] test_addr,
+  output logic                 test_enable,   // chip enable, or read enable of a two-port macro
+  output logic                 test_write,
+  output logic                 test_fill,     // value of every written bit
+  input  logic [WIDTH-1:0]     read_data,
+  output logic [7:0]           err_addr,
+  output logic [2:0]           err_element,
+  output logic [5:0]           err_bit
+);
+
+  localparam logic [ADDR_BITS-1:0] LAST_ADDR = ADDR_BITS'(DEPTH - 1);
+  localparam int SPAN = 64;
+
+  logic [2:0]           element;
+  logic [ADDR_BITS-1:0] address;
+  logic                 read_cycle;
+  logic                 write_cycle;
+
+  logic [2:0]           next_element;
+  logic [ADDR_BITS-1:0] next_address;
+  logic                 next_read;
+  logic                 next_write;
+  logic                 last_read;
+  logic                 descending;
+  logic                 next_descending;
+  logic                 at_end;
+
+  logic                 check_1;
+  logic [ADDR_BITS-1:0] check_addr_1;
+  logic [2:0]           check_element_1;
+  logic                 check_2;
+  logic [ADDR_BITS-1:0] check_addr_2;
+  logic [2:0]           check_element_2;
+  logic                 finish_1;
+  logic                 finish_2;
+  logic [WIDTH-1:0]     captured;
+
+  logic [SPAN-1:0]      mismatch;
+  logic                 any_mismatch;
+  logic [5:0]           lowest;
+
+  // MARCH SEQUENCE
+  // Elements 0 to 5 are w0, r0 w1, r1 w0, r0 w1 (down), r1 w0 (down), r0. Element 0 and 5 run upwards.
+  assign descending = (element == 3'd3) | (element == 3'd4);
+  assign next_descending = (element == 3'd2) | (element == 3'd3);
+  assign at_end = descending ? (address == '0) : (address == LAST_ADDR);
+
+  always_comb begin
+    next_element = element;
+    next_address = address;
+    next_read = 1'b0;
+    next_write = 1'b0;
+    last_read = 1'b0;
+    if (write_cycle) begin
+      if (at_end) begin
+        next_element = element + 3'd1;
+        next_address = next_descending ? LAST_ADDR : '0;
+        next_read = 1'b1;
+      end else begin
+        next_address = descending ? address - 1'b1 : address + 1'b1;
+        next_read = (element != 3'd0);
+        next_write = (element == 3'd0);
+      end
+    end else if (read_cycle) begin
+      if (element != 3'd5) begin
+        next_write = 1'b1;
+      end else if (at_end) begin
+        last_read = 1'b1;
+      end else begin
+        next_address = address + 1'b1;
+        next_read = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      element <= '0;
+      address <= '0;
+      read_cycle <= 1'b0;
+      write_cycle <= 1'b0;
+      test_enable <= 1'b0;
+      busy <= 1'b0;
+    end else if (start) begin
+      element <= '0;
+      address <= '0;
+      read_cycle <= 1'b0;
+      write_cycle <= 1'b1;
+      test_enable <= !TWO_PORT;
+      busy <= 1'b1;
+    end else begin
+      element <= next_element;
+      address <= next_address;
+      read_cycle <= next_read;
+      write_cycle <= next_write;
+      test_enable <= TWO_PORT ? next_read : (next_read | next_write);
+      if (finish_2) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  assign test_addr = address;
+  assign test_write = write_cycle;
+  assign test_fill = element[0];
+
+  // COMPARE PIPELINE
+  // The macro registers its read data, so a read issued in cycle A is captured at the end of A+1
+  // and compared in A+2.
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      check_1 <= 1'b0;
+      check_2 <= 1'b0;
+      finish_1 <= 1'b0;
+      finish_2 <= 1'b0;
+    end else begin
+      check_1 <= read_cycle;
+      check_2 <= check_1;
+      finish_1 <= last_read;
+      finish_2 <= finish_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_addr_1 <= address;
+    check_addr_2 <= check_addr_1;
+    check_element_1 <= element;
+    check_element_2 <= check_element_1;
+    if (check_1) begin
+      captured <= read_data;
+    end
+  end
+
+  // Reads of elements 2 and 4 expect ones, the others zeros.
+  assign mismatch = SPAN'(captured ^ {WIDTH{~check_element_2[0]}});
+  assign any_mismatch = |mismatch;
+
+  // LOWEST FAILING BIT
+  // A tree of 2:1 choices keeps the encoder at six levels.
+  always_comb begin
+    logic [SPAN-1:0]      node_valid;
+    logic [SPAN-1:0][5:0] node_index;
+    node_valid = mismatch;
+    node_index = '0;
+    for (int level = 0; level < 6; level++) begin
+      for (int node = 0; node < SPAN / 2; node++) begin
+        if (node < (SPAN >> (level + 1))) begin
+          if (node_valid[2 * node]) begin
+            node_index[node] = node_index[2 * node];
+          end else begin
+            node_index[node] = node_index[2 * node + 1] | 6'(1 << level);
+          end
+          node_valid[node] = node_valid[2 * node] | node_valid[2 * node + 1];
+        end
+      end
+    end
+    lowest = node_index[0];
+  end
+
+  // ERROR LATCH
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      done <= 1'b0;
+      fail <= 1'b0;
+      err_addr <= '0;
+      err_element <= '0;
+      err_bit <= '0;
+    end else begin
+      if (check_2 && any_mismatch && !fail) begin
+        fail <= 1'b1;
+        err_addr <= 8'(check_addr_2);
+        err_element <= check_element_2;
+        err_bit <= lowest;
+      end
+      if (finish_2) begin
+        done <= 1'b1;
+      end
+    end
+  end
+
+endmodule

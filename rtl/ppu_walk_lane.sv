@@ -1,0 +1,756 @@
+// Walk lane that scores the variables of its unsatisfied check and later evaluates flip trials.
+module ppu_walk_lane import ppu_pkg::*; #(
+  parameter int SLOTS = 4          // at least ROWS / 2: the trial checks use the slots
+) (
+  input  logic                       clk,
+  input  logic                       reset,
+  input  logic                       clear,
+  input  logic                       trial_mode,
+
+  // EXPANSION STEPS
+  input  logic                       batch_load,      // take the check of the next batch
+  input  logic                       batch_active,
+  input  logic [8:0]                 batch_check,
+  input  logic                       step_valid,
+  input  logic [3:0]                 step_other,      // entries outside the batch row
+  input  logic [3:0][2:0]            step_rows,
+  input  logic [3:0][8:0]            step_offset,     // (s - s_e) mod 512
+  input  logic [8:0]                 step_shift,
+  input  logic [7:0]                 base_rem,        // one cycle after the step
+  input  logic [7:0]                 base_addr,       // four cycles after the step
+  output logic                       step_ready,
+  output logic [2:0]                 backlog,
+  output logic                       idle,
+
+  // CANDIDATES
+  input  logic                       threshold_valid,
+  input  logic [21:0]                threshold_key,
+  output logic                       cand_valid,
+  output logic [69:0]                cand_data,
+  input  logic                       cand_take,
+
+  // TRIALS
+  input  logic                       trial_load,
+  input  logic [ROWS-1:0]            trial_a_valid,
+  input  logic [ROWS-1:0][8:0]       trial_a_check,
+  input  logic [ROWS-1:0]            trial_b_valid,
+  input  logic [ROWS-1:0][8:0]       trial_b_check,
+  input  logic [ROWS-1:0]            trial_cancel,
+  input  logic [ROWS-1:0]            trial_same,
+  input  logic                       trial_retire,
+  input  logic                       trial_flush,
+  input  logic                       commit_valid,
+  input  logic [ROWS-1:0]            commit_a_valid,
+  input  logic [ROWS-1:0][8:0]       commit_a_check,
+  input  logic [ROWS-1:0]            commit_b_valid,
+  input  logic [ROWS-1:0][8:0]       commit_b_check,
+  output logic                       result_valid,
+  output logic [4:0]                 result_delta,
+  output logic [ROWS-1:0]            slot_a_active,
+  output logic [ROWS-1:0]            slot_a_value,
+  output logic [ROWS-1:0][8:0]       slot_a_check,
+  output logic [ROWS-1:0]            slot_b_active,
+  output logic [ROWS-1:0]            slot_b_value,
+  output logic [ROWS-1:0][8:0]       slot_b_check,
+  output logic [ROWS-1:0]            slot_same,       // a and b checks share a syndrome word
+
+  // BANK PORTS
+  output logic                       syn_req_valid,
+  output logic [SYN_BANKS-1:0]       syn_req_bank,
+  output logic [4:0]                 syn_req_word,
+  input  logic                       syn_grant,
+  input  logic [SYN_BANKS-1:0][15:0] syn_data,
+  output logic                       rel_req_valid,
+  output logic [REL_BANKS-1:0]       rel_req_bank,
+  output logic [7:0]                 rel_req_addr,
+  output logic [3:0]                 rel_req_field,
+  input  logic                       rel_grant,
+  input  logic [REL_BANKS-1:0][3:0]  rel_field       // reliability of the field each bank was read for
+);
+
+  localparam int SW = (SLOTS > 1) ? $clog2(SLOTS) : 1;
+
+  function automatic logic [SW-1:0] next_slot(input logic [SW-1:0] slot);
+    return (int'(slot) == SLOTS - 1) ? '0 : slot + 1'b1;
+  endfunction
+
+  // BATCH CHECK
+  logic       active;
+  logic [8:0] check;
+  logic       lane_step;
+
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      active <= 1'b0;
+    end else if (batch_load) begin
+      active <= batch_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (batch_load) begin
+      check <= batch_check;
+    end
+  end
+
+  assign lane_step = step_valid && active;
+
+  // SLOT BUFFER
+  logic [SLOTS-1:0]           slot_busy;
+  logic [SLOTS-1:0]           slot_fresh;      // syndrome reads not all queued yet
+  logic [SLOTS-1:0][3:0]      slot_todo;
+  logic [SLOTS-1:0][3:0]      slot_wait;
+  logic [SLOTS-1:0][1:0]      slot_degree;     // other unsatisfied checks
+  logic [SLOTS-1:0]           slot_located;
+  logic [SLOTS-1:0]           slot_rel_todo;
+  logic [SLOTS-1:0]           slot_rel_wait;
+  logic [SLOTS-1:0][3:0]      slot_rel;
+  logic [SLOTS-1:0][15:0]     slot_loc;        // {addr, bank, field}
+  logic [SLOTS-1:0][47:0]     slot_checks;     // four {row, j}, or the trial checks
+  logic [SLOTS-1:0]           cand_held;       // offered to the ranker
+  logic [SW-1:0]              tail;
+  logic [SW-1:0]              oldest;
+  logic [SW-1:0]              syn_ptr;
+  logic [SW-1:0]              rel_ptr;
+
+  assign step_ready = !slot_busy[tail];
+
+  logic [2:0] busy_count;
+
+  always_comb begin
+    busy_count = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      busy_count = busy_count + 3'(slot_busy[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || clear || trial_mode) begin
+      backlog <= '0;
+    end else begin
+      backlog <= busy_count;
+    end
+  end
+
+  // LOCATION PIPELINE
+  // The variable's code bit n = 512c + k sits at address n / 144, bank (n / 12) % 12, field n % 12.
+  // With 512c = 144 base_addr + base_rem, the lane only divides x = base_rem + k (below 655).
+  logic          s1_valid;
+  logic          s2_valid;
+  logic          s3_valid;
+  logic          s4_valid;
+  logic [SW-1:0] s1_slot;
+  logic [SW-1:0] s2_slot;
+  logic [SW-1:0] s3_slot;
+  logic [SW-1:0] s4_slot;
+  logic [8:0]    s1_offset;
+  logic [9:0]    s2_sum;
+  logic [9:0]    s3_sum;
+  logic [5:0]    s3_quotient;
+  logic [3:0]    s4_field;
+  logic [3:0]    s4_bank;
+  logic [2:0]    s4_group;
+  logic [5:0]    quotient;
+  logic [2:0]    group;
+  logic [3:0]    field;
+  logic [3:0]    bank;
+
+  // x / 12 is (x / 4) / 3, and y * 171 / 512 equals y / 3 for every y below 256.
+  assign quotient = 6'((15'(s2_sum[9:2]) * 15'd171) >> 9);
+  assign field = 4'(s3_sum - 10'(s3_quotient) * 10'd12);
+
+  always_comb begin
+    if (s3_quotient >= 6'd48) begin
+      group = 3'd4;
+    end else if (s3_quotient >= 6'd36) begin
+      group = 3'd3;
+    end else if (s3_quotient >= 6'd24) begin
+      group = 3'd2;
+    end else if (s3_quotient >= 6'd12) begin
+      group = 3'd1;
+    end else begin
+      group = 3'd0;
+    end
+  end
+
+  assign bank = 4'(s3_quotient - 6'(group) * 6'd12);
+
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+    end else begin
+      s1_valid <= lane_step;
+      s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_slot <= tail;
+    s1_offset <= check + step_shift;
+    s2_slot <= s1_slot;
+    s2_sum <= 10'(s1_offset) + 10'(base_rem);
+    s3_slot <= s2_slot;
+    s3_sum <= s2_sum;
+    s3_quotient <= quotient;
+    s4_slot <= s3_slot;
+    s4_field <= field;
+    s4_bank <= bank;
+    s4_group <= group;
+  end
+
+  // SYNDROME REQUEST SOURCES
+  // Expansion walks the slots in order. A trial queues one read per row and candidate, or one read
+  // for both candidates when their checks share a word.
+  logic [3:0]      ptr_todo;
+  logic [1:0]      ptr_entry;
+  logic [3:0]      ptr_rest;
+  logic            expand_next;
+  logic            expand_pass;
+  logic [11:0]     ptr_check;
+
+  always_comb begin
+    ptr_todo = slot_todo[syn_ptr];
+    ptr_entry = 2'd0;
+    for (int e = 3; e >= 0; e--) begin
+      if (ptr_todo[e]) begin
+        ptr_entry = 2'(e);
+      end
+    end
+    ptr_rest = ptr_todo;
+    ptr_rest[ptr_entry] = 1'b0;
+    ptr_check = slot_checks[syn_ptr][12 * ptr_entry +: 12];
+    expand_next = !trial_mode && slot_busy[syn_ptr] && slot_fresh[syn_ptr] && (ptr_todo != 4'd0);
+  end
+
+  logic                 trial_valid;
+  logic [ROWS-1:0]      ta_valid;
+  logic [ROWS-1:0]      tb_valid;
+  logic [ROWS-1:0][8:0] ta_check;
+  logic [ROWS-1:0][8:0] tb_check;
+  logic [ROWS-1:0]      t_cancel;
+  logic [ROWS-1:0]      t_same;
+  logic [ROWS-1:0]      ta_todo;
+  logic [ROWS-1:0]      tb_todo;
+  logic [ROWS-1:0]      ta_granted;
+  logic [ROWS-1:0]      tb_granted;
+  logic [ROWS-1:0]      ta_ok;
+  logic [ROWS-1:0]      tb_ok;
+  logic [ROWS-1:0]      ta_data;
+  logic [ROWS-1:0]      tb_data;
+  logic [ROWS-1:0]      ta_fix;
+  logic [ROWS-1:0]      tb_fix;
+  logic [ROWS-1:0]      ta_active;
+  logic [ROWS-1:0]      tb_active;
+
+  assign ta_active = ta_valid & ~t_cancel;
+  assign tb_active = tb_valid & ~t_cancel;
+
+  // Check j of candidate a in row r sits in field 2 * (r % 2) of slot r / 2, that of b in the
+  // field after it.
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      ta_check[r] = slot_checks[r / 2][24 * (r % 2) +: 9];
+      tb_check[r] = slot_checks[r / 2][24 * (r % 2) + 12 +: 9];
+    end
+  end
+
+  logic [2*ROWS-1:0] trial_todo;
+  logic [3:0]        trial_pick;
+  logic              trial_next;
+  logic [2:0]        trial_row;
+  logic              trial_is_b;
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      trial_todo[2 * r] = ta_todo[r];
+      trial_todo[2 * r + 1] = tb_todo[r];
+    end
+    trial_pick = 4'd0;
+    for (int i = 2 * ROWS - 1; i >= 0; i--) begin
+      if (trial_todo[i]) begin
+        trial_pick = 4'(i);
+      end
+    end
+    trial_row = trial_pick[3:1];
+    trial_is_b = trial_pick[0];
+    trial_next = trial_mode && (trial_todo != '0);
+  end
+
+  // SYNDROME REQUEST HEAD
+  // Tag: {slot or row[2:0], entry[1:0], bit[3:0], cover a, cover b}
+  logic                 syn_head_valid;
+  logic [SYN_BANKS-1:0] syn_head_bank;
+  logic [4:0]           syn_head_word;
+  logic [10:0]          syn_head_tag;
+  logic [2:0]           syn_head_row;
+  logic                 syn_next;
+  logic [SYN_BANKS-1:0] syn_next_bank;
+  logic [4:0]           syn_next_word;
+  logic [10:0]          syn_next_tag;
+  logic [2:0]           syn_next_row;
+  logic                 syn_load;
+  logic                 syn_granted;
+
+  always_comb begin
+    syn_next_bank = '0;
+    if (trial_mode) begin
+      syn_next = trial_next;
+      syn_next_row = trial_row;
+      syn_next_bank[trial_row] = 1'b1;
+      syn_next_word = trial_is_b ? tb_check[trial_row][8:4] : ta_check[trial_row][8:4];
+      syn_next_tag = {trial_row, 2'd0, 4'd0, !trial_is_b,
+                      trial_is_b || (tb_active[trial_row] && t_same[trial_row])};
+    end else begin
+      syn_next = expand_next;
+      syn_next_row = ptr_check[11:9];
+      syn_next_bank[ptr_check[11:9]] = 1'b1;
+      syn_next_word = ptr_check[8:4];
+      syn_next_tag = {3'(syn_ptr), ptr_entry, ptr_check[3:0], 2'd0};
+    end
+  end
+
+  assign syn_granted = syn_head_valid && syn_grant;
+  assign syn_load = syn_next && (!syn_head_valid || syn_grant);
+
+  always_ff @(posedge clk) begin
+    if (reset || clear || trial_flush) begin
+      syn_head_valid <= 1'b0;
+    end else if (syn_load) begin
+      syn_head_valid <= 1'b1;
+    end else if (syn_grant) begin
+      syn_head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (syn_load) begin
+      syn_head_bank <= syn_next_bank;
+      syn_head_word <= syn_next_word;
+      syn_head_tag <= syn_next_tag;
+      syn_head_row <= syn_next_row;
+    end
+  end
+
+  assign syn_req_valid = syn_head_valid;
+  assign syn_req_bank = syn_head_bank;
+  assign syn_req_word = syn_head_word;
+
+  assign expand_pass = !trial_mode && slot_busy[syn_ptr] && slot_fresh[syn_ptr]
+                       && ((ptr_todo == 4'd0) || (syn_load && (ptr_rest == 4'd0)));
+
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      syn_ptr <= '0;
+    end else if (expand_pass) begin
+      syn_ptr <= next_slot(syn_ptr);
+    end
+  end
+
+  // SYNDROME RESPONSES
+  // A grant in cycle g has its word in syn_data in cycle g + 3.
+  logic [2:0]                      syn_track_valid;
+  logic [2:0][2:0]                 syn_track_row;
+  logic [2:0][10:0]                syn_track_tag;
+  logic                            syn_resp_valid;
+  logic [15:0]                     syn_resp_word;
+  logic [10:0]                     syn_resp_tag;
+  logic [15:0]                     syn_pick_word;
+
+  always_comb begin
+    syn_pick_word = '0;
+    for (int b = 0; b < SYN_BANKS; b++) begin
+      if (syn_track_row[2] == 3'(b)) begin
+        syn_pick_word = syn_pick_word | syn_data[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      syn_track_valid <= '0;
+      syn_resp_valid <= 1'b0;
+    end else begin
+      syn_track_valid <= {syn_track_valid[1:0], syn_granted};
+      syn_resp_valid <= syn_track_valid[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    syn_track_row[0] <= syn_head_row;
+    syn_track_tag[0] <= syn_head_tag;
+    syn_track_row[2:1] <= syn_track_row[1:0];
+    syn_track_tag[2:1] <= syn_track_tag[1:0];
+    syn_resp_word <= syn_pick_word;
+    syn_resp_tag <= syn_track_tag[2];
+  end
+
+  logic [SW-1:0] resp_slot;
+  logic [1:0]    resp_entry;
+  logic          resp_bit;
+  logic [2:0]    resp_row;
+  logic          resp_a_bit;
+  logic          resp_b_bit;
+
+  assign resp_slot = syn_resp_tag[8 +: SW];
+  assign resp_entry = syn_resp_tag[7:6];
+  assign resp_bit = syn_resp_word[syn_resp_tag[5:2]];
+  assign resp_row = syn_resp_tag[10:8];
+  assign resp_a_bit = syn_resp_word[ta_check[resp_row][3:0]];
+  assign resp_b_bit = syn_resp_word[tb_check[resp_row][3:0]];
+
+  // RELIABILITY REQUEST HEAD
+  logic                 rel_head_valid;
+  logic [REL_BANKS-1:0] rel_head_bank;
+  logic [3:0]           rel_head_index;
+  logic [7:0]           rel_head_addr;
+  logic [SW-1:0]        rel_head_slot;
+  logic [3:0]           rel_head_field;
+  logic                 rel_next;
+  logic                 rel_load;
+  logic                 rel_granted;
+  logic [15:0]          rel_next_loc;
+  logic [REL_BANKS-1:0] rel_next_bank;
+
+  always_comb begin
+    rel_next_loc = slot_loc[rel_ptr];
+    rel_next_bank = '0;
+    for (int b = 0; b < REL_BANKS; b++) begin
+      if (rel_next_loc[7:4] == 4'(b)) begin
+        rel_next_bank[b] = 1'b1;
+      end
+    end
+    rel_next = !trial_mode && slot_busy[rel_ptr] && slot_rel_todo[rel_ptr];
+  end
+
+  assign rel_granted = rel_head_valid && rel_grant;
+  assign rel_load = rel_next && (!rel_head_valid || rel_grant);
+
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      rel_head_valid <= 1'b0;
+      rel_ptr <= '0;
+    end else begin
+      if (rel_load) begin
+        rel_head_valid <= 1'b1;
+      end else if (rel_grant) begin
+        rel_head_valid <= 1'b0;
+      end
+      if (rel_load) begin
+        rel_ptr <= next_slot(rel_ptr);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rel_load) begin
+      rel_head_bank <= rel_next_bank;
+      rel_head_index <= rel_next_loc[7:4];
+      rel_head_addr <= rel_next_loc[15:8];
+      rel_head_slot <= rel_ptr;
+      rel_head_field <= rel_next_loc[3:0];
+    end
+  end
+
+  assign rel_req_valid = rel_head_valid;
+  assign rel_req_bank = rel_head_bank;
+  assign rel_req_addr = rel_head_addr;
+  assign rel_req_field = rel_head_field;
+
+  // RELIABILITY RESPONSES
+  logic [2:0]                  rel_track_valid;
+  logic [2:0][3:0]             rel_track_bank;
+  logic [2:0][SW-1:0]          rel_track_slot;
+  logic                        rel_resp_valid;
+  logic [SW-1:0]               rel_resp_slot;
+  logic [3:0]                  rel_resp_value;
+  logic [3:0]                  rel_pick;
+
+  always_comb begin
+    rel_pick = '0;
+    for (int b = 0; b < REL_BANKS; b++) begin
+      if (rel_track_bank[2] == 4'(b)) begin
+        rel_pick = rel_pick | rel_field[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      rel_track_valid <= '0;
+      rel_resp_valid <= 1'b0;
+    end else begin
+      rel_track_valid <= {rel_track_valid[1:0], rel_granted};
+      rel_resp_valid <= rel_track_valid[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rel_track_bank[0] <= rel_head_index;
+    rel_track_slot[0] <= rel_head_slot;
+    rel_track_bank[2:1] <= rel_track_bank[1:0];
+    rel_track_slot[2:1] <= rel_track_slot[1:0];
+    rel_resp_slot <= rel_track_slot[2];
+    rel_resp_value <= rel_pick;
+  end
+
+  // CANDIDATE COMPLETION
+  // A candidate is offered from its slot, which stays busy until the ranker takes it.
+  logic          oldest_done;
+  logic [21:0]   oldest_key;
+  logic          oldest_weak;
+  logic          complete;
+  logic [SW-1:0] cand_slot;
+
+  always_comb begin
+    oldest_done = slot_busy[oldest] && slot_located[oldest] && !slot_fresh[oldest] && !cand_held[oldest]
+                  && !slot_rel_wait[oldest] && (slot_wait[oldest] == 4'd0);
+    oldest_key = {slot_degree[oldest], ~slot_rel[oldest], ~slot_loc[oldest]};
+    oldest_weak = threshold_valid && (oldest_key <= threshold_key);
+    complete = oldest_done && (oldest_weak || !cand_valid);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      cand_valid <= 1'b0;
+      oldest <= '0;
+    end else begin
+      if (complete && !oldest_weak) begin
+        cand_valid <= 1'b1;
+      end else if (cand_take) begin
+        cand_valid <= 1'b0;
+      end
+      if (complete) begin
+        oldest <= next_slot(oldest);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (complete && !oldest_weak) begin
+      cand_slot <= oldest;
+    end
+  end
+
+  assign cand_data = {slot_degree[cand_slot], ~slot_rel[cand_slot], ~slot_loc[cand_slot],
+                      slot_checks[cand_slot]};
+
+  // SLOT UPDATES
+  logic [47:0] step_checks;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      step_checks[12 * e +: 12] = {step_rows[e], check + step_offset[e]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      slot_busy <= '0;
+      slot_fresh <= '0;
+      slot_todo <= '0;
+      slot_wait <= '0;
+      slot_located <= '0;
+      slot_rel_todo <= '0;
+      slot_rel_wait <= '0;
+      cand_held <= '0;
+      tail <= '0;
+    end else begin
+      if (syn_resp_valid && !trial_mode) begin
+        slot_wait[resp_slot][resp_entry] <= 1'b0;
+      end
+      if (rel_resp_valid) begin
+        slot_rel_wait[rel_resp_slot] <= 1'b0;
+      end
+      if (syn_load && !trial_mode) begin
+        slot_todo[syn_ptr][ptr_entry] <= 1'b0;
+      end
+      if (expand_pass) begin
+        slot_fresh[syn_ptr] <= 1'b0;
+      end
+      if (rel_load) begin
+        slot_rel_todo[rel_ptr] <= 1'b0;
+      end
+      if (s4_valid) begin
+        slot_located[s4_slot] <= 1'b1;
+        slot_rel_todo[s4_slot] <= 1'b1;
+      end
+      if (complete && oldest_weak) begin
+        slot_busy[oldest] <= 1'b0;
+      end
+      if (complete && !oldest_weak) begin
+        cand_held[oldest] <= 1'b1;
+      end
+      if (cand_take) begin
+        slot_busy[cand_slot] <= 1'b0;
+        cand_held[cand_slot] <= 1'b0;
+      end
+      if (lane_step) begin
+        slot_busy[tail] <= 1'b1;
+        slot_fresh[tail] <= 1'b1;
+        slot_todo[tail] <= step_other;
+        slot_wait[tail] <= step_other;
+        slot_located[tail] <= 1'b0;
+        slot_rel_todo[tail] <= 1'b0;
+        slot_rel_wait[tail] <= 1'b1;
+        tail <= next_slot(tail);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (syn_resp_valid && !trial_mode && resp_bit && (slot_degree[resp_slot] != 2'd3)) begin
+      slot_degree[resp_slot] <= slot_degree[resp_slot] + 2'd1;
+    end
+    if (rel_resp_valid) begin
+      slot_rel[rel_resp_slot] <= rel_resp_value;
+    end
+    if (s4_valid) begin
+      slot_loc[s4_slot] <= {base_addr + 8'(s4_group), s4_bank, s4_field};
+    end
+    if (lane_step) begin
+      slot_degree[tail] <= 2'd0;
+      slot_checks[tail] <= step_checks;
+    end
+    if (trial_load) begin
+      for (int r = 0; r < ROWS; r++) begin
+        slot_checks[r / 2][24 * (r % 2) +: 9] <= trial_a_check[r];
+        slot_checks[r / 2][24 * (r % 2) + 12 +: 9] <= trial_b_check[r];
+      end
+    end
+  end
+
+  // TRIAL STATE
+  // A trial in flight is corrected in place rather than evaluated again. A read granted before a
+  // commit can return the bit from before the commit's syndrome write, so the commit broadcast toggles
+  // the fix bit of every granted slot whose check the commit toggled. Syndrome reads are held in the
+  // two cycles after the broadcast, so every later grant reads after both writes of the commit.
+  logic [ROWS-1:0] ta_hit;
+  logic [ROWS-1:0] tb_hit;
+  logic [ROWS-1:0] ta_value;
+  logic [ROWS-1:0] tb_value;
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      ta_hit[r] = ((commit_a_valid[r] && (commit_a_check[r] == ta_check[r]))
+                   != (commit_b_valid[r] && (commit_b_check[r] == ta_check[r])));
+      tb_hit[r] = ((commit_a_valid[r] && (commit_a_check[r] == tb_check[r]))
+                   != (commit_b_valid[r] && (commit_b_check[r] == tb_check[r])));
+    end
+  end
+
+  assign ta_value = ta_data ^ ta_fix;
+  assign tb_value = tb_data ^ tb_fix;
+
+  logic trial_cover_a;
+  logic trial_cover_b;
+
+  assign trial_cover_a = syn_head_tag[1];
+  assign trial_cover_b = syn_head_tag[0];
+
+  always_ff @(posedge clk) begin
+    if (reset || clear || trial_flush) begin
+      trial_valid <= 1'b0;
+      ta_todo <= '0;
+      tb_todo <= '0;
+    end else if (trial_load) begin
+      trial_valid <= 1'b1;
+      ta_todo <= trial_a_valid & ~trial_cancel;
+      tb_todo <= trial_b_valid & ~trial_cancel & ~(trial_a_valid & trial_same);
+    end else begin
+      if (trial_retire) begin
+        trial_valid <= 1'b0;
+      end
+      if (syn_load && trial_mode) begin
+        if (trial_is_b) begin
+          tb_todo[trial_row] <= 1'b0;
+        end else begin
+          ta_todo[trial_row] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (trial_load) begin
+      ta_valid <= trial_a_valid;
+      tb_valid <= trial_b_valid;
+      t_cancel <= trial_cancel;
+      t_same <= trial_same;
+      ta_granted <= '0;
+      tb_granted <= '0;
+      ta_ok <= '0;
+      tb_ok <= '0;
+      ta_fix <= '0;
+      tb_fix <= '0;
+    end else begin
+      if (syn_granted && trial_mode) begin
+        if (trial_cover_a) begin
+          ta_granted[syn_head_tag[10:8]] <= 1'b1;
+        end
+        if (trial_cover_b) begin
+          tb_granted[syn_head_tag[10:8]] <= 1'b1;
+        end
+      end
+      if (syn_resp_valid && trial_mode) begin
+        if (syn_resp_tag[1]) begin
+          ta_ok[resp_row] <= 1'b1;
+          ta_data[resp_row] <= resp_a_bit;
+        end
+        if (syn_resp_tag[0]) begin
+          tb_ok[resp_row] <= 1'b1;
+          tb_data[resp_row] <= resp_b_bit;
+        end
+      end
+      if (commit_valid) begin
+        ta_fix <= ta_fix ^ (ta_granted & ta_active & ta_hit);
+        tb_fix <= tb_fix ^ (tb_granted & tb_active & tb_hit);
+      end
+    end
+  end
+
+  // TRIAL RESULT
+  logic [4:0] toggled;
+  logic [4:0] unsatisfied;
+
+  always_comb begin
+    toggled = '0;
+    unsatisfied = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      toggled = toggled + 5'(ta_active[r]) + 5'(tb_active[r]);
+      unsatisfied = unsatisfied + 5'(ta_active[r] && ta_value[r]) + 5'(tb_active[r] && tb_value[r]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || clear || trial_flush) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= trial_valid && !trial_retire && !trial_load
+                      && ((ta_ok | ~ta_active) == '1) && ((tb_ok | ~tb_active) == '1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_delta <= toggled - (unsatisfied << 1);
+  end
+
+  assign slot_a_active = ta_active;
+  assign slot_a_value = ta_value;
+  assign slot_a_check = ta_check;
+  assign slot_b_active = tb_active;
+  assign slot_b_value = tb_value;
+  assign slot_b_check = tb_check;
+  assign slot_same = t_same;
+
+  // IDLE
+  assign idle = (slot_busy == '0) && !s1_valid && !s2_valid && !s3_valid && !s4_valid
+                && !cand_valid && !syn_head_valid && !rel_head_valid
+                && (syn_track_valid == '0) && (rel_track_valid == '0)
+                && !syn_resp_valid && !rel_resp_valid;
+
+endmodule
