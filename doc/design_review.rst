@@ -23,9 +23,10 @@ added rows S1 and S2.
        and can touch up to four words of one syndrome bank in one beat, with one
        word register per row and no backpressure. The syndrome comes out wrong.
      - high
-     - Two XOR word registers per row (tail and head), the next column's table
-       word read one column ahead, a 4-entry queue per syndrome bank drained as
-       read, XOR and masked write, separate grants for read and write ports.
+     - The current and the next column's table words held decoded, the next
+       read one column ahead; a crossing beat pushes up to three finished words
+       of a row at once into a 4-entry queue per syndrome bank, drained as read,
+       XOR and masked write, with separate read and write ports.
      - Case ``beat42``; every case at one beat a cycle; queue overflow
        assertion in ``ppu_syndrome_build``.
    * - R2

@@ -83,7 +83,8 @@ given 256 trials within 5,500 cycles of its last input beat. The budget:
 ====================================== ========================== ===============================
 Phase                                  Cycles                     Bound
 ====================================== ========================== ===============================
-syndrome drain and check scan          60                         32 words on 8 banks in parallel
+syndrome drain and check scan          60 to 126                  32 words on 8 banks in parallel,
+                                                                  then one queue entry a cycle
 expansion and ranking                  1,400 (2,304 if no read    6,912 syndrome reads on 8
                                        merges)                    banks at about 60% use
 trials                                 600                        8 syndrome reads each, plus
@@ -108,12 +109,15 @@ Syndrome and check scan
 
 During the load, ``ppu_syndrome_build`` XORs each beat's hard decisions into
 the syndrome banks, so that at the end of the load each bank holds its row's
-syndrome. It keeps two word registers per row, one for the tail of the current
-column's sweep and one for the head of the next, because 512 is not a multiple
-of 12 and 48 beats a sector cross a column boundary. A finished word enters a
-4-entry queue in front of its bank, which drains as read, XOR and masked write.
-Words not yet written in this sector read as zero, which clears the banks
-without a separate pass.
+syndrome. It holds the column table words of the current and the next column,
+decoded per row, and fetches each one a column ahead. It keeps one XOR word
+register per row. Because 512 is not a multiple of 12, 48 beats a sector cross
+a column boundary, and such a beat can finish up to three words of one row in
+one cycle: the ending column's words are pushed at once, and the register goes
+on with the next column's. A finished word enters a 4-entry queue in front of
+its bank, which drains as read, XOR and masked write. Words not yet written in
+this sector read as zero, which clears the banks without a separate pass. The
+queues drain within 14 cycles of the last beat.
 
 ``ppu_check_scan`` then reads all 256 syndrome words and counts ``U``.
 
@@ -181,8 +185,10 @@ most 32 commits and at most 64 flip log entries.
 
 The lanes evaluate up to ``LANES`` trials at once, but trials retire strictly
 in list order, and each is judged against the syndrome left by every earlier
-commit. A trial whose checks were read before an earlier commit changed one of
-them is evaluated again. A commit's toggles reach the next trial's syndrome
+commit. A commit broadcasts the checks that it toggles, and a lane that has
+already read one of them inverts its copy, so a trial in flight is corrected
+rather than evaluated again. Syndrome reads are held for the two cycles after a
+commit, so every later read sees its writes. A commit's toggles reach the next trial's syndrome
 read within 5 cycles. Every read of a reliability word for a flip waits until
 all earlier flips' writes to that word have completed, in commit and in undo,
 because two flips can fall in one 12-bit word and the bank has no write mask.
@@ -197,8 +203,14 @@ last.
 
 * ``U = 0``: the sector is fixed. The banks hold the corrected hard decisions.
 * ``U > 0``: the flip log is replayed backwards. Each entry toggles its
-  variable's hard decision and its 4 checks again, which restores the banks to
-  the sector as received. The sector is sent unfixed.
+  variable's hard decision again and writes back the 4 check words' bits as
+  they were before the flip, which restores the banks to the sector as
+  received. The sector is sent unfixed.
+
+A flip log entry holds the candidate's rank (bits 4:0), the value of each of
+its checks before the flip (bits 12:5, one bit per row) and which rows it has a
+check in (bits 20:13). The rank gives the variable and its check addresses
+through the ranker's store.
 
 ``ppu_sector_out`` reads the hard decisions from the banks at cycle 9,216 and
 sends them, with ``sout_fixed`` as decided.

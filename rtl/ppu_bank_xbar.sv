@@ -209,16 +209,16 @@ module ppu_bank_xbar import ppu_pkg::*; (
   logic [REL_BANKS-1:0] rel_rd_done;
   logic [REL_BANKS-1:0] rel_read_any;
   logic [REL_BANKS-1:0] rel_write_any;
-  logic [11:0]          flip_field;
-  logic [59:0]          flip_mask;
+  logic [REL_BANKS-1:0][11:0] flip_field;   // one copy per bank, placed with the bank
+  logic [REL_BANKS-1:0][59:0] flip_mask;
 
   always_comb begin
     for (int b = 0; b < REL_BANKS; b++) begin
       rel_read_any[b] = rel_read[b] || (flip_read && flip_read_bank[b]);
       rel_write_any[b] = flip_write && flip_write_bank[b];
-    end
-    for (int f = 0; f < 12; f++) begin
-      flip_mask[5 * f +: 5] = {flip_field[f], 4'd0};
+      for (int f = 0; f < 12; f++) begin
+        flip_mask[b][5 * f +: 5] = {flip_field[b][f], 4'd0};
+      end
     end
   end
 
@@ -235,12 +235,12 @@ module ppu_bank_xbar import ppu_pkg::*; (
   end
 
   always_ff @(posedge clk) begin
-    if (flip_write) begin
-      for (int f = 0; f < 12; f++) begin
-        flip_field[f] <= (flip_write_field == 4'(f));
-      end
-    end
     for (int b = 0; b < REL_BANKS; b++) begin
+      if (rel_write_any[b]) begin
+        for (int f = 0; f < 12; f++) begin
+          flip_field[b][f] <= (flip_write_field == 4'(f));
+        end
+      end
       if (rel_write_any[b]) begin
         rel_addr[b] <= flip_write_addr;
       end else if (flip_read && flip_read_bank[b]) begin
@@ -272,7 +272,7 @@ module ppu_bank_xbar import ppu_pkg::*; (
 
   always_comb begin
     for (int b = 0; b < REL_BANKS; b++) begin
-      rel_wdata[b] = {4'd0, rel_data[b][59:0] ^ flip_mask};
+      rel_wdata[b] = {4'd0, rel_data[b][59:0] ^ flip_mask[b]};
     end
   end
 

@@ -18,6 +18,10 @@ module ppu_check_scan import ppu_pkg::*; (
   localparam int FIFO_DEPTH = 5;
   localparam int SLOT_BITS = $clog2(MAX_UNSAT + 1);
 
+  function automatic logic at_most_one(input logic [15:0] word);
+    return (word & (word - 16'd1)) == 16'd0;
+  endfunction
+
   // COUNT PASS
   // All 32 words of the eight banks are read in lockstep and counted per row.
   logic       counting;
@@ -171,10 +175,21 @@ module ppu_check_scan import ppu_pkg::*; (
   end
 
   // DECISION
-  logic decide;
-  logic list_fits;
+  // Each row has its own copy of the decision, to keep the load on one register small.
+  logic                 decide;
+  logic [SYN_BANKS-1:0] row_decide;
+  logic                 list_fits;
 
   assign decide = count_stage[7];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_decide <= '0;
+    end else begin
+      row_decide <= {SYN_BANKS{count_stage[6]}};
+    end
+  end
+
   assign list_fits = (total != 13'd0) && (total <= 13'(MAX_UNSAT));
 
   always_ff @(posedge clk) begin
@@ -198,7 +213,7 @@ module ppu_check_scan import ppu_pkg::*; (
   logic [SYN_BANKS-1:0][SLOT_BITS-1:0]  offer_slot;
   logic [PORTS-1:0]                     emit_valid;
   logic [PORTS-1:0][11:0]               emit_entry;
-  logic [PORTS-1:0][SLOT_BITS-1:0]      emit_slot;
+  logic [PORTS-1:0][MAX_UNSAT-1:0]      emit_place;     // list place, one-hot
 
   for (genvar r = 0; r < SYN_BANKS; r++) begin : g_row
     logic [31:0]                  pending;
@@ -212,6 +227,8 @@ module ppu_check_scan import ppu_pkg::*; (
     logic [15:0]                  rest;
     logic                         pop;
     logic                         push;
+    logic [FIFO_DEPTH-1:0]        push_place;
+    logic                         head_last;     // the head word has at most one bit left
     logic [SLOT_BITS-1:0]         slot;
 
     always_comb begin
@@ -238,13 +255,13 @@ module ppu_check_scan import ppu_pkg::*; (
     assign list_issue[r] = list_active & (|pending) & (fifo_count + inflight < 3'(FIFO_DEPTH));
     assign list_addr[r] = next_word;
     assign push = list_active & data_valid[r];
-    assign pop = grant[r] & (rest == 16'b0);
+    assign pop = grant[r] & head_last;
     assign offer[r] = fifo_valid[0];
     assign offer_check[r] = {fifo_addr[0], low_bit};
     assign offer_slot[r] = slot;
 
     always_ff @(posedge clk) begin
-      if (decide) begin
+      if (row_decide[r]) begin
         pending <= nonzero[r];
       end else if (list_issue[r]) begin
         pending[next_word] <= 1'b0;
@@ -252,15 +269,27 @@ module ppu_check_scan import ppu_pkg::*; (
     end
 
     // Entry 0 is the head; a pop shifts the entries down and a push fills the first free place.
+    // The valid entries always form a run from entry 0, so the push place is found from the
+    // neighbouring valid bits instead of the count.
+    always_comb begin
+      for (int i = 0; i < FIFO_DEPTH; i++) begin
+        if (pop) begin
+          push_place[i] = fifo_valid[i] && ((i == FIFO_DEPTH - 1) || !fifo_valid[(i + 1) % FIFO_DEPTH]);
+        end else begin
+          push_place[i] = !fifo_valid[i] && ((i == 0) || fifo_valid[(i + FIFO_DEPTH - 1) % FIFO_DEPTH]);
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
-      if (reset | decide) begin
+      if (reset | row_decide[r]) begin
         fifo_valid <= '0;
       end else begin
         for (int i = 0; i < FIFO_DEPTH; i++) begin
           if (pop) begin
             fifo_valid[i] <= (i < FIFO_DEPTH - 1) ? fifo_valid[(i + 1) % FIFO_DEPTH] : 1'b0;
           end
-          if (push && 3'(i) == fifo_count - 3'(pop)) begin
+          if (push && push_place[i]) begin
             fifo_valid[i] <= 1'b1;
           end
         end
@@ -276,15 +305,27 @@ module ppu_check_scan import ppu_pkg::*; (
         if (i == 0 && grant[r] && !pop) begin
           fifo_word[0] <= rest;
         end
-        if (push && 3'(i) == fifo_count - 3'(pop)) begin
+        if (push && push_place[i]) begin
           fifo_addr[i] <= data_addr[r];
           fifo_word[i] <= data_word[r];
         end
       end
     end
 
+    // HEAD WORD MARK
+    // Follows every write of fifo_word[0], so that a pop needs no compare of the head word.
     always_ff @(posedge clk) begin
-      if (decide) begin
+      if (push && push_place[0]) begin
+        head_last <= at_most_one(data_word[r]);
+      end else if (grant[r] && !pop) begin
+        head_last <= at_most_one(rest);
+      end else if (pop) begin
+        head_last <= at_most_one(fifo_word[1]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (row_decide[r]) begin
         slot <= row_offset[r];
       end else if (grant[r]) begin
         slot <= slot + SLOT_BITS'(1);
@@ -319,12 +360,30 @@ module ppu_check_scan import ppu_pkg::*; (
     end
   end
 
+  logic [PORTS-1:0][SLOT_BITS-1:0] grant_slot;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      grant_slot[p] = '0;
+      for (int k = 0; k < ROWS_PER_PORT; k++) begin
+        if (grant[p*ROWS_PER_PORT+k]) begin
+          grant_slot[p] = grant_slot[p] | offer_slot[p*ROWS_PER_PORT+k];
+        end
+      end
+    end
+  end
+
+  // The list place is decoded before the register, so that each list entry sees one bit.
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       for (int k = 0; k < ROWS_PER_PORT; k++) begin
         if (grant[p*ROWS_PER_PORT+k]) begin
           emit_entry[p] <= {3'(p*ROWS_PER_PORT+k), offer_check[p*ROWS_PER_PORT+k]};
-          emit_slot[p] <= offer_slot[p*ROWS_PER_PORT+k];
+        end
+      end
+      if (|grant[p*ROWS_PER_PORT +: ROWS_PER_PORT]) begin
+        for (int i = 0; i < MAX_UNSAT; i++) begin
+          emit_place[p][i] <= grant_slot[p] == SLOT_BITS'(i);
         end
       end
     end
@@ -334,7 +393,7 @@ module ppu_check_scan import ppu_pkg::*; (
   always_ff @(posedge clk) begin
     for (int i = 0; i < MAX_UNSAT; i++) begin
       for (int p = 0; p < PORTS; p++) begin
-        if (emit_valid[p] && emit_slot[p] == SLOT_BITS'(i)) begin
+        if (emit_valid[p] && emit_place[p][i]) begin
           unsat_checks[i] <= emit_entry[p];
         end
       end

@@ -205,14 +205,40 @@ module ppu_flip_trial import ppu_pkg::*; (
                       && (int'(queue_count) + int'(u1_valid) + int'(u2_valid) + int'(u3_valid)
                           + int'(u4_valid) < QUEUE);
 
+  // RANK SELECT
+  // The read port selects are kept as copies of their stage registers, so that the late read of the
+  // ranked list starts from lightly loaded flops. No retire, and so no new cm_pair, can fall in the
+  // late commit stage.
+  logic rank_a;        // commit_late
+  logic rank_b;        // commit_third with a pair
+  logic rank_second;   // read_second
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rank_a <= 1'b0;
+      rank_b <= 1'b0;
+    end else begin
+      rank_a <= commit_stage;
+      rank_b <= commit_late && cm_pair;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || phase != RUN) begin
+      rank_second <= 1'b0;
+    end else begin
+      rank_second <= dispatch_go && dispatch_trial[10];
+    end
+  end
+
   always_comb begin
-    if (commit_late) begin
+    if (rank_a) begin
       read_rank = cm_a;
-    end else if (commit_third && cm_pair) begin
+    end else if (rank_b) begin
       read_rank = cm_b;
     end else if (phase == UNDO) begin
       read_rank = u3_entry[4:0];
-    end else if (read_second) begin
+    end else if (rank_second) begin
       read_rank = d1_b;
     end else begin
       read_rank = dispatch_trial[9:5];

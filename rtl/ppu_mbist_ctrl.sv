@@ -44,11 +44,16 @@ module ppu_mbist_ctrl #(
   logic                 check_2;
   logic [ADDR_BITS-1:0] check_addr_2;
   logic [2:0]           check_element_2;
+  logic                 check_3;
+  logic [ADDR_BITS-1:0] check_addr_3;
+  logic [2:0]           check_element_3;
   logic                 finish_1;
   logic                 finish_2;
+  logic                 finish_3;
   logic [WIDTH-1:0]     captured;
 
-  logic [SPAN-1:0]      mismatch;
+  logic [WIDTH-1:0]     difference;
+  logic [WIDTH-1:0]     mismatch;
   logic                 any_mismatch;
   logic [5:0]           lowest;
 
@@ -107,7 +112,7 @@ module ppu_mbist_ctrl #(
       read_cycle <= next_read;
       write_cycle <= next_write;
       test_enable <= TWO_PORT ? next_read : (next_read | next_write);
-      if (finish_2) begin
+      if (finish_3) begin
         busy <= 1'b0;
       end
     end
@@ -118,42 +123,51 @@ module ppu_mbist_ctrl #(
   assign test_fill = element[0];
 
   // COMPARE PIPELINE
-  // The macro registers its read data, so a read issued in cycle A is captured at the end of A+1
-  // and compared in A+2.
+  // The macro registers its read data, so a read issued in cycle A is captured at the end of A+1.
+  // The mismatch vector is registered at the end of A+2 and encoded in A+3.
   always_ff @(posedge clk) begin
     if (reset || start) begin
       check_1 <= 1'b0;
       check_2 <= 1'b0;
+      check_3 <= 1'b0;
       finish_1 <= 1'b0;
       finish_2 <= 1'b0;
+      finish_3 <= 1'b0;
     end else begin
       check_1 <= read_cycle;
       check_2 <= check_1;
+      check_3 <= check_2;
       finish_1 <= last_read;
       finish_2 <= finish_1;
+      finish_3 <= finish_2;
     end
   end
 
   always_ff @(posedge clk) begin
     check_addr_1 <= address;
     check_addr_2 <= check_addr_1;
+    check_addr_3 <= check_addr_2;
     check_element_1 <= element;
     check_element_2 <= check_element_1;
+    check_element_3 <= check_element_2;
     if (check_1) begin
       captured <= read_data;
     end
   end
 
   // Reads of elements 2 and 4 expect ones, the others zeros.
-  assign mismatch = SPAN'(captured ^ {WIDTH{~check_element_2[0]}});
-  assign any_mismatch = |mismatch;
+  assign difference = captured ^ {WIDTH{~check_element_2[0]}};
+
+  always_ff @(posedge clk) begin
+    mismatch <= difference;
+  end
 
   // LOWEST FAILING BIT
   // A tree of 2:1 choices keeps the encoder at six levels.
   always_comb begin
     logic [SPAN-1:0]      node_valid;
     logic [SPAN-1:0][5:0] node_index;
-    node_valid = mismatch;
+    node_valid = SPAN'(mismatch);
     node_index = '0;
     for (int level = 0; level < 6; level++) begin
       for (int node = 0; node < SPAN / 2; node++) begin
@@ -168,6 +182,7 @@ module ppu_mbist_ctrl #(
       end
     end
     lowest = node_index[0];
+    any_mismatch = node_valid[0];
   end
 
   // ERROR LATCH
@@ -179,13 +194,13 @@ module ppu_mbist_ctrl #(
       err_element <= '0;
       err_bit <= '0;
     end else begin
-      if (check_2 && any_mismatch && !fail) begin
+      if (check_3 && any_mismatch && !fail) begin
         fail <= 1'b1;
-        err_addr <= 8'(check_addr_2);
-        err_element <= check_element_2;
+        err_addr <= 8'(check_addr_3);
+        err_element <= check_element_3;
         err_bit <= lowest;
       end
-      if (finish_2) begin
+      if (finish_3) begin
         done <= 1'b1;
       end
     end

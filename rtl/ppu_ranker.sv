@@ -67,8 +67,7 @@ module ppu_ranker import ppu_pkg::*; (
   // corrects the comparison for the candidate inserted in between.
   logic [N-1:0]       rank_valid;
   logic [N-1:0][21:0] rank_key;
-  logic [N-1:0][4:0]  rank_slot;
-  logic [N-1:0][47:0] store;
+  logic [N-1:0][47:0] rank_checks;
   logic               compare_valid;
   logic [69:0]        compare_data;
   logic [21:0]        compare_key;
@@ -76,10 +75,11 @@ module ppu_ranker import ppu_pkg::*; (
   logic [69:0]        insert_data;
   logic [21:0]        insert_key;
   logic [N-1:0]       insert_better;     // better than the entry, in the list of the compare cycle
-  logic [N-1:0]       insert_same;
+  logic [N/4-1:0]     insert_same;       // same location as one of four entries of that list
   logic               insert_above_last;  // better than the candidate inserted in between
   logic               insert_same_last;
   logic [N-1:0]       last_moved;        // entries moved by the last insertion
+  logic               last_inserted;
 
   assign compare_key = compare_data[69:48];
   assign insert_key = insert_data[69:48];
@@ -104,7 +104,14 @@ module ppu_ranker import ppu_pkg::*; (
     insert_same_last <= compare_key[15:0] == insert_key[15:0];
     for (int i = 0; i < N; i++) begin
       insert_better[i] <= !rank_valid[i] || (compare_key > rank_key[i]);
-      insert_same[i] <= rank_valid[i] && (compare_key[15:0] == rank_key[i][15:0]);
+    end
+    for (int g = 0; g < N / 4; g++) begin
+      insert_same[g] <= 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        if (rank_valid[4*g+k] && (compare_key[15:0] == rank_key[4*g+k][15:0])) begin
+          insert_same[g] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -114,7 +121,6 @@ module ppu_ranker import ppu_pkg::*; (
   logic [N-1:0] better;
   logic         duplicate;
   logic         insert;
-  logic [4:0]   insert_slot;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
@@ -126,18 +132,17 @@ module ppu_ranker import ppu_pkg::*; (
         better[i] = insert_above_last;
       end
     end
-    duplicate = (|insert_same) || ((last_moved != '0) && insert_same_last);
+    duplicate = (|insert_same) || (last_inserted && insert_same_last);
     insert = insert_valid && !duplicate && better[N-1];
   end
-
-  // An evicted candidate's store slot takes the new one.
-  assign insert_slot = rank_valid[N-1] ? rank_slot[N-1] : count[4:0];
 
   always_ff @(posedge clk) begin
     if (reset || clear) begin
       last_moved <= '0;
+      last_inserted <= 1'b0;
     end else begin
       last_moved <= insert ? better : '0;
+      last_inserted <= insert;
     end
   end
 
@@ -159,25 +164,59 @@ module ppu_ranker import ppu_pkg::*; (
     end
   end
 
-  // The keys stay sorted and shift on insertion. The check addresses stay in the store slot where
-  // they were written, and each rank points to its slot.
+  // The keys stay sorted and shift on insertion.
   always_ff @(posedge clk) begin
     if (insert) begin
       for (int i = 0; i < N; i++) begin
         if (better[i]) begin
           if (i == 0) begin
             rank_key[i] <= insert_key;
-            rank_slot[i] <= insert_slot;
           end else if (!better[i-1]) begin
             rank_key[i] <= insert_key;
-            rank_slot[i] <= insert_slot;
           end else begin
             rank_key[i] <= rank_key[i-1];
-            rank_slot[i] <= rank_slot[i-1];
           end
         end
       end
-      store[insert_slot] <= insert_data[47:0];
+    end
+  end
+
+  // CHECK ADDRESSES
+  // The check addresses follow their keys in rank order one cycle later, so that a read is one
+  // selection by rank and the insert drives only the keys. The trials start two cycles after busy
+  // falls and read no earlier, so no read sees the lag.
+  logic               shift_valid;
+  logic [N-1:0]       shift_better;
+  logic [47:0]        shift_checks;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      shift_valid <= 1'b0;
+    end else begin
+      shift_valid <= insert;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (insert) begin
+      shift_better <= better;
+      shift_checks <= insert_data[47:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (shift_valid) begin
+      for (int i = 0; i < N; i++) begin
+        if (shift_better[i]) begin
+          if (i == 0) begin
+            rank_checks[i] <= shift_checks;
+          end else if (!shift_better[i-1]) begin
+            rank_checks[i] <= shift_checks;
+          end else begin
+            rank_checks[i] <= rank_checks[i-1];
+          end
+        end
+      end
     end
   end
 
@@ -197,7 +236,7 @@ module ppu_ranker import ppu_pkg::*; (
 
   // READ PORTS
   always_ff @(posedge clk) begin
-    read_data <= {rank_key[read_rank], store[rank_slot[read_rank]]};
+    read_data <= {rank_key[read_rank], rank_checks[read_rank]};
   end
 
 endmodule

@@ -119,15 +119,21 @@ module ppu_sector_ctrl import ppu_pkg::*; (
   // sector before still runs then and keeps busy high.
   logic        sector_active;
   logic [13:0] age;
+  logic        age_load_end;      // age is LOAD_CYCLES - 1
+  logic        age_deadline;      // age is DEADLINE_CYCLE
+  logic        age_out_start;     // age is SECTOR_CYCLES - OUT_LEAD - 1
+  logic        age_last;          // age is SECTOR_CYCLES - 1
   logic        drop;
   logic        load_close;
   logic        load_done;
 
   assign accept = sos_seen & ~sector_active & ~mbist_active & ~reset;
   assign drop = sos_seen & ~accept & ~reset;
-  assign load_close = load_open & (last_beat | (age == 14'(LOAD_CYCLES - 1)) | drop);
   assign busy = sector_active | out_active;
   assign core_idle = ~sector_active & ~out_active & ~sos_seen;
+
+  // The load is open only inside an active sector, where a sin_sos is always a drop.
+  assign load_close = load_open & (last_beat | age_load_end | (sos_seen & ~reset));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -144,13 +150,29 @@ module ppu_sector_ctrl import ppu_pkg::*; (
       if (sector_active) begin
         age <= age + 14'd1;
       end
-      if (age == 14'(SECTOR_CYCLES - 1)) begin
+      if (age_last) begin
         sector_active <= 1'b0;
       end
       if (load_close) begin
         load_open <= 1'b0;
         load_done <= 1'b1;
       end
+    end
+  end
+
+  // AGE MARKS
+  // Each mark is the compare of the next age, taken from the present one.
+  always_ff @(posedge clk) begin
+    if (reset || accept) begin
+      age_load_end <= 1'b0;
+      age_deadline <= 1'b0;
+      age_out_start <= 1'b0;
+      age_last <= 1'b0;
+    end else if (sector_active) begin
+      age_load_end <= age == 14'(LOAD_CYCLES - 2);
+      age_deadline <= age == 14'(DEADLINE_CYCLE - 1);
+      age_out_start <= age == 14'(SECTOR_CYCLES - OUT_LEAD - 2);
+      age_last <= age == 14'(SECTOR_CYCLES - 2);
     end
   end
 
@@ -210,13 +232,13 @@ module ppu_sector_ctrl import ppu_pkg::*; (
           result_ready <= 1'b1;
         end
         // No trial retires after cycle 8,960.
-        if (age == 14'(DEADLINE_CYCLE)) begin
+        if (age_deadline) begin
           deadline <= 1'b1;
         end
-        if (age == 14'(SECTOR_CYCLES - OUT_LEAD - 1)) begin
+        if (age_out_start) begin
           out_start <= 1'b1;
         end
-        if (age == 14'(SECTOR_CYCLES - 1)) begin
+        if (age_last) begin
           deadline <= 1'b0;
         end
       end
@@ -258,7 +280,7 @@ module ppu_sector_ctrl import ppu_pkg::*; (
   logic stat_second;
   logic stat_event;
 
-  assign stat_event = sector_active & (age == 14'(SECTOR_CYCLES - 1));
+  assign stat_event = sector_active & age_last;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -43,32 +43,47 @@ module ppu_sector_in import ppu_pkg::*; (
   assign sos_seen = link_valid & link_sos;
 
   // BEAT POSITION
+  // The last-beat compare and the bank decode are kept in registers beside the counters, so that the
+  // late accept only steers a few gates.
   localparam int BEAT_BITS = $clog2(SECTOR_BEATS + 1);
 
   logic [BEAT_BITS-1:0] beat_count;
+  logic                 beat_final;     // beat_count is at the last beat of a sector
   logic [3:0]           bank_next;
+  logic [REL_BANKS-1:0] bank_hot;       // bank_next, one-hot
   logic [7:0]           addr_next;
   logic                 take;
+  logic [REL_BANKS-1:0] bank_select;
+  logic                 bank_wrap;
   logic [3:0]           bank;
   logic [7:0]           addr;
 
   assign take = link_valid & (accept | (load_open & ~link_sos));
   assign bank = accept ? 4'd0 : bank_next;
   assign addr = accept ? 8'd0 : addr_next;
-  assign last_beat = take & ~accept & (beat_count == BEAT_BITS'(SECTOR_BEATS - 1));
+  assign bank_select = accept ? REL_BANKS'(1) : bank_hot;
+  assign bank_wrap = ~accept & bank_hot[REL_BANKS-1];
+
+  // An accept needs link_sos, so a beat that closes the load is never an accept.
+  assign last_beat = link_valid & ~link_sos & load_open & beat_final;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       beat_count <= '0;
+      beat_final <= 1'b0;
       bank_next <= '0;
+      bank_hot <= REL_BANKS'(1);
       addr_next <= '0;
     end else if (take) begin
       beat_count <= accept ? BEAT_BITS'(1) : beat_count + BEAT_BITS'(1);
-      if (bank == 4'(REL_BANKS - 1)) begin
+      beat_final <= ~accept & (beat_count == BEAT_BITS'(SECTOR_BEATS - 2));
+      if (bank_wrap) begin
         bank_next <= '0;
+        bank_hot <= REL_BANKS'(1);
         addr_next <= addr + 8'd1;
       end else begin
         bank_next <= bank + 4'd1;
+        bank_hot <= {bank_select[REL_BANKS-2:0], 1'b0};
         addr_next <= addr;
       end
     end
@@ -98,7 +113,7 @@ module ppu_sector_in import ppu_pkg::*; (
 
   always_comb begin
     for (int b = 0; b < REL_BANKS; b++) begin
-      hit[b] = take & (bank == 4'(b));
+      hit[b] = take & bank_select[b];
       buffer_next[b] = hit[b] | (buffer_valid[b] & ~write_go[b]);
     end
   end

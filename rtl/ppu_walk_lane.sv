@@ -228,11 +228,8 @@ module ppu_walk_lane import ppu_pkg::*; #(
   end
 
   logic                 trial_valid;
-  logic [ROWS-1:0]      ta_valid;
-  logic [ROWS-1:0]      tb_valid;
   logic [ROWS-1:0][8:0] ta_check;
   logic [ROWS-1:0][8:0] tb_check;
-  logic [ROWS-1:0]      t_cancel;
   logic [ROWS-1:0]      t_same;
   logic [ROWS-1:0]      ta_todo;
   logic [ROWS-1:0]      tb_todo;
@@ -244,11 +241,8 @@ module ppu_walk_lane import ppu_pkg::*; #(
   logic [ROWS-1:0]      tb_data;
   logic [ROWS-1:0]      ta_fix;
   logic [ROWS-1:0]      tb_fix;
-  logic [ROWS-1:0]      ta_active;
+  logic [ROWS-1:0]      ta_active;       // valid and not cancelled by the pair
   logic [ROWS-1:0]      tb_active;
-
-  assign ta_active = ta_valid & ~t_cancel;
-  assign tb_active = tb_valid & ~t_cancel;
 
   // Check j of candidate a in row r sits in field 2 * (r % 2) of slot r / 2, that of b in the
   // field after it.
@@ -400,8 +394,6 @@ module ppu_walk_lane import ppu_pkg::*; #(
   assign resp_entry = syn_resp_tag[7:6];
   assign resp_bit = syn_resp_word[syn_resp_tag[5:2]];
   assign resp_row = syn_resp_tag[10:8];
-  assign resp_a_bit = syn_resp_word[ta_check[resp_row][3:0]];
-  assign resp_b_bit = syn_resp_word[tb_check[resp_row][3:0]];
 
   // RELIABILITY REQUEST HEAD
   logic                 rel_head_valid;
@@ -624,6 +616,39 @@ module ppu_walk_lane import ppu_pkg::*; #(
     end
   end
 
+  // TRIAL READ FIELDS
+  // The bit of each candidate's check in a returning word is looked up a cycle ahead, from the checks
+  // as they will be when the word arrives.
+  logic [2:0] track_row;
+  logic [3:0] track_a_field;
+  logic [3:0] track_b_field;
+  logic [3:0] resp_a_field;
+  logic [3:0] resp_b_field;
+
+  assign track_row = syn_track_tag[2][10:8];
+
+  always_comb begin
+    track_a_field = ta_check[track_row][3:0];
+    track_b_field = tb_check[track_row][3:0];
+    if (lane_step && (int'(tail) == int'(track_row[2:1]))) begin
+      track_a_field = step_checks[24 * track_row[0] +: 4];
+      track_b_field = step_checks[24 * track_row[0] + 12 +: 4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (trial_load) begin
+      resp_a_field <= trial_a_check[track_row][3:0];
+      resp_b_field <= trial_b_check[track_row][3:0];
+    end else begin
+      resp_a_field <= track_a_field;
+      resp_b_field <= track_b_field;
+    end
+  end
+
+  assign resp_a_bit = syn_resp_word[resp_a_field];
+  assign resp_b_bit = syn_resp_word[resp_b_field];
+
   // TRIAL STATE
   // A trial in flight is corrected in place rather than evaluated again. A read granted before a
   // commit can return the bit from before the commit's syndrome write, so the commit broadcast toggles
@@ -633,6 +658,12 @@ module ppu_walk_lane import ppu_pkg::*; #(
   logic [ROWS-1:0] tb_hit;
   logic [ROWS-1:0] ta_value;
   logic [ROWS-1:0] tb_value;
+  logic [ROWS-1:0] ta_data_next;
+  logic [ROWS-1:0] tb_data_next;
+  logic [ROWS-1:0] ta_fix_next;
+  logic [ROWS-1:0] tb_fix_next;
+  logic [ROWS-1:0] ta_toggle;
+  logic [ROWS-1:0] tb_toggle;
 
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
@@ -645,6 +676,25 @@ module ppu_walk_lane import ppu_pkg::*; #(
 
   assign ta_value = ta_data ^ ta_fix;
   assign tb_value = tb_data ^ tb_fix;
+
+  // Updates of a running trial. A load replaces them at the registers, so that it selects late.
+  always_comb begin
+    ta_data_next = ta_data;
+    tb_data_next = tb_data;
+    if (syn_resp_valid && trial_mode) begin
+      if (syn_resp_tag[1]) begin
+        ta_data_next[resp_row] = resp_a_bit;
+      end
+      if (syn_resp_tag[0]) begin
+        tb_data_next[resp_row] = resp_b_bit;
+      end
+    end
+  end
+
+  assign ta_toggle = commit_valid ? (ta_granted & ta_active & ta_hit) : '0;
+  assign tb_toggle = commit_valid ? (tb_granted & tb_active & tb_hit) : '0;
+  assign ta_fix_next = ta_fix ^ ta_toggle;
+  assign tb_fix_next = tb_fix ^ tb_toggle;
 
   logic trial_cover_a;
   logic trial_cover_b;
@@ -677,9 +727,8 @@ module ppu_walk_lane import ppu_pkg::*; #(
 
   always_ff @(posedge clk) begin
     if (trial_load) begin
-      ta_valid <= trial_a_valid;
-      tb_valid <= trial_b_valid;
-      t_cancel <= trial_cancel;
+      ta_active <= trial_a_valid & ~trial_cancel;
+      tb_active <= trial_b_valid & ~trial_cancel;
       t_same <= trial_same;
       ta_granted <= '0;
       tb_granted <= '0;
@@ -688,6 +737,10 @@ module ppu_walk_lane import ppu_pkg::*; #(
       ta_fix <= '0;
       tb_fix <= '0;
     end else begin
+      ta_data <= ta_data_next;
+      tb_data <= tb_data_next;
+      ta_fix <= ta_fix_next;
+      tb_fix <= tb_fix_next;
       if (syn_granted && trial_mode) begin
         if (trial_cover_a) begin
           ta_granted[syn_head_tag[10:8]] <= 1'b1;
@@ -699,30 +752,60 @@ module ppu_walk_lane import ppu_pkg::*; #(
       if (syn_resp_valid && trial_mode) begin
         if (syn_resp_tag[1]) begin
           ta_ok[resp_row] <= 1'b1;
-          ta_data[resp_row] <= resp_a_bit;
         end
         if (syn_resp_tag[0]) begin
           tb_ok[resp_row] <= 1'b1;
-          tb_data[resp_row] <= resp_b_bit;
         end
-      end
-      if (commit_valid) begin
-        ta_fix <= ta_fix ^ (ta_granted & ta_active & ta_hit);
-        tb_fix <= tb_fix ^ (tb_granted & tb_active & tb_hit);
       end
     end
   end
 
   // TRIAL RESULT
-  logic [4:0] toggled;
-  logic [4:0] unsatisfied;
+  // The sum is taken from registers only: the unsatisfied flags of the toggled checks, registered from
+  // the next state, and the count of toggled checks. Both settle two cycles after a load. A read
+  // returns five cycles after the load at the earliest, so a result in those two cycles belongs to a
+  // trial that toggles no check, and it is zero.
+  logic [1:0]      loaded;
+  logic [3:0]      active_low;
+  logic [3:0]      active_high;
+  logic [3:0]      toggled_low;
+  logic [3:0]      toggled_high;
+  logic [4:0]      toggled;
+  logic [ROWS-1:0] ta_unsat;
+  logic [ROWS-1:0] tb_unsat;
+  logic [ROWS-1:0] ta_unsat_held;   // before the corrections of a commit
+  logic [ROWS-1:0] tb_unsat_held;
+  logic [4:0]      unsatisfied;
+
+  // A correction only ever hits a toggled check, so it is applied after the mask.
+  assign ta_unsat_held = ta_active & (ta_data_next ^ ta_fix);
+  assign tb_unsat_held = tb_active & (tb_data_next ^ tb_fix);
+
+  always_ff @(posedge clk) begin
+    ta_unsat <= ta_unsat_held ^ ta_toggle;
+    tb_unsat <= tb_unsat_held ^ tb_toggle;
+  end
 
   always_comb begin
-    toggled = '0;
+    active_low = '0;
+    active_high = '0;
+    for (int r = 0; r < ROWS / 2; r++) begin
+      active_low = active_low + 4'(ta_active[r]) + 4'(tb_active[r]);
+      active_high = active_high + 4'(ta_active[ROWS / 2 + r]) + 4'(tb_active[ROWS / 2 + r]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    loaded <= {loaded[0], trial_load};
+    toggled_low <= active_low;
+    toggled_high <= active_high;
+    toggled <= 5'(toggled_low) + 5'(toggled_high);
+  end
+
+  always_comb begin
     unsatisfied = '0;
     for (int r = 0; r < ROWS; r++) begin
-      toggled = toggled + 5'(ta_active[r]) + 5'(tb_active[r]);
-      unsatisfied = unsatisfied + 5'(ta_active[r] && ta_value[r]) + 5'(tb_active[r] && tb_value[r]);
+      unsatisfied = unsatisfied + 5'(ta_unsat[r]) + 5'(tb_unsat[r]);
     end
   end
 
@@ -736,7 +819,11 @@ module ppu_walk_lane import ppu_pkg::*; #(
   end
 
   always_ff @(posedge clk) begin
-    result_delta <= toggled - (unsatisfied << 1);
+    if (loaded != 2'd0) begin
+      result_delta <= '0;
+    end else begin
+      result_delta <= toggled - (unsatisfied << 1);
+    end
   end
 
   assign slot_a_active = ta_active;

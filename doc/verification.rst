@@ -1,0 +1,235 @@
+Actinolite-PPU verification
+===========================
+
+The block is verified at its ports by one self-checking testbench, ``ppu_tb``,
+which instantiates ``ppu_top`` once and touches nothing inside it. The expected
+results come from the reference model. Its case generator writes the code
+tables and, for each named sector, the input beats, the expected output beats
+and the expected status words into ``tests/cases``, and the bench reads them
+with ``$readmemh``. The cases depend on ``LANES``, so they are regenerated
+whenever the package changes. Every run is selected by a plusarg
+(``+test=NAME``), and its last line is ``BENCH PASS`` only when every check of
+the run has passed.
+
+Testbench
+---------
+
+The bench drives ``clk`` at ``+period_ns`` (0.7143 ns by default, rounded to
+the picosecond), and ``axi_clk`` toggles on every rising edge of ``clk``, so
+that it rises on every other one. ``tap_tck`` runs at 20 ns from an offset of
+3.217 ns, which keeps its edges off the ``clk`` edges. All resets are active
+low and asserted asynchronously, in the middle of a ``clk`` cycle.
+
+Stimulus changes only on falling ``clk`` edges, and outputs are sampled on
+rising edges. A value driven right after a rising edge can reach the design's
+flops on that same edge in the simulator, so we never drive there. TAP inputs
+change on the falling edge of ``tap_tck`` and ``tap_tdo`` is sampled on the
+rising edge.
+
+The bench is built from these parts:
+
+* A sector driver sends one case's 3,072 beats, either at one beat a cycle or
+  with random gaps that keep the last beat at or before cycle 3,583. In noisy
+  mode it also puts random data on idle cycles, ``sin_sos`` without
+  ``sin_valid``, and twelve extra beats after the last one, all of which the
+  core must ignore. Each beat carries bench-side tags that tell the monitor
+  whether the core is expected to take, drop or ignore the sector.
+* A monitor samples the east edge on every rising ``clk`` edge. It keeps one
+  record per sector the core must take, compares each of the 576 beats with the
+  expected file, and checks that all four outputs are zero outside them.
+* A statistics checker reads ``SECTORS``, ``FIXED``, ``DROPPED``, ``LAST`` and
+  ``TIMING`` six ``clk`` cycles after each sector's first output beat and
+  compares them with the counts kept by the monitor and with the case's
+  expected status words.
+* An AXI4-Lite master with one task per channel. Address and data go together,
+  address first, or data first. A channel serves its users in turn, so that a
+  polling loop cannot starve the statistics checker.
+* A TAP driver for IR and DR scans from Run-Test/Idle.
+* Concurrent assertions on the outputs and on AXI response stability, and a
+  watchdog per run.
+
+The bench has its own random generator, so the stimulus does not change when
+``$urandom`` is reseeded. Every bench variable has an initial value, and
+nothing is judged before the first reset has acted, so runs from a random
+start state and gate-level runs see the same stimulus.
+
+Checks on every sector
+----------------------
+
+For every sector the core must take, the monitor checks:
+
+* ``sout_sos`` and the first beat are sampled on edge 9,217, counting the edge
+  that samples ``sin_sos`` as edge 0, and the 576 beats follow on consecutive
+  cycles,
+* every ``sout_data`` beat against the case's expected output,
+* ``sout_fixed`` on every beat against the expected outcome,
+* ``sout_valid``, ``sout_sos``, ``sout_fixed`` and ``sout_data`` are zero on
+  every cycle outside the 576 beats,
+* the statistics registers after the first beat, as in the table below.
+
+======== ================================================================
+Register Expected value
+======== ================================================================
+SECTORS  sectors whose first beat has left since the AXI reset
+FIXED    those of them sent with ``sout_fixed`` set
+DROPPED  sectors dropped at the west edge since the AXI reset
+LAST     initial unsatisfied checks (saturated), fixed, trials run
+TIMING   0 for more than 64 unsatisfied checks, start equal to end and
+         nonzero for none, otherwise start nonzero, end not before start,
+         end not after cycle 8,960 of the sector, and end at most 5,500
+         cycles after the last beat when ``LANES`` is 8
+======== ================================================================
+
+Runs
+----
+
+The runs below are the bench's plusarg sets. The sign-off adds
+``+period_ns`` to each. Rules are cited from the interface note (Actinolite-PPU
+interface) and the specification (Actinolite-PPU specification), and review rows
+from the design review (Design review).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 24 16
+
+   * - Run
+     - What it does and checks
+     - Rules
+     - Review rows
+   * - ``+test=workload``
+     - Loads the tables, sends work0 to work7 back to back with each
+       ``sin_sos`` exactly 9,216 cycles after the one before, and checks every
+       sector. Prints the workload figures.
+     - Interface, West and East edges, Register map. Specification, Sector
+       timeline and Processing.
+     - R1
+   * - ``+test=directed``
+     - Sends clean, single, pair, tie, two_in_word, beat42, over64, exact64
+       (last beat exactly in cycle 3,583), row64 and unfixable with random
+       gaps or one beat a cycle, with noise on the link, and a ``sin_sos`` in
+       cycle 5,000 of the first sector that must be dropped and counted. A
+       last sector of 3,000 beats is checked for timing only.
+     - Interface, West edge rules, East edge. Specification, Trial order,
+       Trial evaluation and commit, End of the trial phase.
+     - R1, L2, L3, S1
+   * - ``+test=axi``
+     - Every register and table rule. ID with address bits 1:0 set, STATUS,
+       statistics after reset, writes to every RO register, seven unmapped
+       addresses, bad strobes, the staging register, both channels at once on
+       one word, full table read-back, and table accesses while busy, in core
+       reset, during the memory test and in the cycle that captures
+       ``sin_sos``.
+     - Interface, North edge, Register map, Tables, Table access rules.
+     - R2
+   * - ``+test=reset_traffic``
+     - ``rst_n`` at 8 cycles during a load, during processing and during an
+       output, each followed by a sector whose ``sin_sos`` comes in the first
+       cycle after the reset ends (the third rising edge that samples ``rst_n``
+       high, once the synchronizer has released), with a ``sin_sos`` during the
+       reset. ``axi_aresetn`` at
+       8 cycles with a read and a write under way while a sector is in flight,
+       then a read in the first cycle after it, and the staging register
+       cleared by it.
+     - Interface, Clocks and resets.
+     - R4
+   * - ``+test=reset_access``
+     - ``rst_n`` asserted in each cycle of one AXI row write and of one row
+       read, ``tap_trst_n`` at 2 cycles during a memory test followed by an
+       IDCODE scan in its first cycle, ``rst_n`` while idle with the clock
+       gates closed followed by a sector, and all three resets together at their
+       minimum lengths, each followed by an access in its first cycle.
+     - Interface, Clocks and resets, Table access rules. Specification, Table
+       access handshake.
+     - R2, R4
+   * - ``+test=random_start +case=pair +verilator+rand+reset+2 +verilator+seed+11``
+     - From a random start state, with ``tap_trst_n`` high from time 0,
+       ``scan_mbist_en`` low and random TMS and TDI throughout. Loads the
+       tables and checks one sector, STATUS before, during and after it, and
+       the tables afterwards.
+     - Interface, Test ports.
+     - R3, S2
+   * - ``+test=random_start +case=exact64 +verilator+rand+reset+2 +verilator+seed+29``
+     - The same with another seed and a sector of 64 unsatisfied checks.
+     - Interface, Test ports.
+     - R3, S2
+   * - ``+test=tap``
+     - IDCODE after ``tap_trst_n`` and after Test-Logic-Reset by TMS, IR
+       capture 0001, BYPASS for 1111 and for unused codes, SCAN_CFG and
+       MBIST_CTRL written and read back, a start with ``scan_mbist_en`` low,
+       both registers cleared by ``tap_trst_n``, and ``SCAN_CFG[1]`` holding
+       both resets released only with ``scan_mode`` high.
+     - Interface, South edge, Test ports. Specification, Scan.
+     - S2
+   * - ``+test=mbist``
+     - A start with ``scan_mbist_en`` low does nothing. Then a start through
+       the TAP, with STATUS.MBIST polled over AXI to measure the test, a sector
+       dropped and a table access refused during it, and MBIST_STATUS done and
+       pass. The tables are reloaded and a sector is checked, and ``rst_n``
+       clears the result.
+     - Interface, Memory test. Specification, Memory test.
+     - S2
+   * - ``+test=mbist_fault +ppu_fault_rel=23 +ppu_fault_bit=5``
+     - The reliability bank model returns bit 5 stuck at 1 at address 23. The
+       test must fail on macros 0 to 11 and pass on 12 to 22. The error latch
+       is read for eleven selected macros, and each reliability bank's must
+       hold address 23, element 1 and bit 5, the others none.
+     - Interface, MBIST_STATUS. Specification, Memory test.
+     -
+   * - ``+test=mbist_fault +ppu_fault_rel=255 +ppu_fault_bit=63``
+     - The same with the last address and the top bit, so that every bit of
+       the latch's address and bit fields is seen at 1.
+     - Interface, MBIST_STATUS.
+     -
+
+Review rows R5 to R8 and L1 are covered by the flow, the sign-off and
+assertions in the RTL, not by this bench.
+
+Figures
+-------
+
+============================ ============ ================================================
+Figure                       Run          Meaning
+============================ ============ ================================================
+``lanes``                    workload     ``ID[7:0]``
+``trials``                   workload     largest ``LAST[31:20]`` over the eight sectors
+``process_cycles``           workload     largest ``TIMING[31:16]`` over the eight sectors
+``latency_cycles``           workload     measured latency, and the run fails unless every
+                                          sector's is 9,216
+``trial_start_ns``           workload     time of the last input beat of the sector with 64
+                                          unsatisfied checks plus ``TIMING[15:0]`` periods
+``trial_end_ns``             workload     the same with ``TIMING[31:16]``
+``row64_process_cycles``     directed     ``TIMING[31:16]`` of row64
+``mbist_cycles``             mbist        ``clk`` cycles with STATUS.MBIST high, which must
+                                          be between 5,000 and 6,000
+============================ ============ ================================================
+
+The trial window gives the power analysis its trial phase, with every lane busy.
+
+Notes
+-----
+
+* The memory test length is measured by polling STATUS over AXI, about every
+  8 ``clk`` cycles, so ``mbist_cycles`` is accurate to that.
+* The write that meets a captured ``sin_sos`` cannot be placed from the ports
+  directly. The axi run moves the ``sin_sos`` one cycle later per probe,
+  ending each probe with ``rst_n``, until the write wins, and then repeats the
+  last losing timing with a full sector. The changed word is column 0 with
+  every shift moved by one, so a write applied to the load or the expansion
+  would show in the output.
+* BUSY is read at a few points of a sector, not at its exact edges.
+* Scan shift is not run, because ``scan_en`` high would shift the chains of a
+  netlist. ``SCAN_CFG[0]`` has no functional effect to observe.
+* ``DROPPED`` is compared after a sector's first beat only, which holds
+  whether the register counts at once or with the other statistics.
+* The 5,500 cycle budget is checked only with 8 lanes, the size it is given
+  for. The deadline at cycle 8,960 is checked for every size.
+* All runs together take about 16 s in Verilator on the project machine,
+  against the 40 s allowed.
+* A ``sin_sos`` in the first two cycles after ``rst_n`` rises, while the
+  synchronizer still holds the core in reset, is not sent by any run, so the
+  rule that it is ignored is not tested.
+* A mutant run on an earlier RTL with 4 lanes caught 25 of 30 mutants over all
+  modules (26 needed) and 12 of 20 in control logic (14 needed). Most survivors
+  sit in read merging, the commit path, the ranker and the table handshake
+  timing, and change only cycle counts that the specification does not fix.
+  The current figures are in the CI's function run.
