@@ -1,7 +1,7 @@
 include tools/tools.mk
 
-.PHONY: all synth floorplan place check clean FORCE
-all: place
+.PHONY: all synth floorplan place cts route congestion gds check test ci-flow clean FORCE
+all: gds
 
 # CONTENT STAMPS
 # A stage depends on the stamps of its inputs. A stamp is rewritten only when the sha256 of its file
@@ -59,22 +59,72 @@ build/flow/2_scan.odb: $(call stamps,build/flow/1_floorplan.odb flow/scan_swap.t
 build/flow/3_pdn.odb: $(call stamps,build/flow/2_scan.odb flow/pdn.tcl $(FLOW_COMMON)) $(STAMPS)/tools.sha
 	$(call run_stage,flow/pdn.tcl,3_pdn)
 
+build/flow/4_1_global.odb: $(call stamps,build/flow/3_pdn.odb flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC)) $(STAMPS)/tools.sha
+	$(call run_stage,flow/global_place.tcl,4_1_global)
+
+build/flow/4_2_stitch.odb: $(call stamps,build/flow/4_1_global.odb flow/scan_stitch.tcl $(FLOW_COMMON)) $(STAMPS)/tools.sha
+	$(call run_stage,flow/scan_stitch.tcl,4_2_stitch)
+	@grep -h '^Scan stitch:' $(LOGS)/4_2_stitch.log
+
 place: build/flow/4_place.odb build/flow/place.png $(foreach mode,$(MODES),build/flow/reports/place_$(mode).rpt)
 
-build/flow/4_place.odb: $(call stamps,build/flow/3_pdn.odb flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC)) $(STAMPS)/tools.sha
+build/flow/4_place.odb: $(call stamps,build/flow/4_2_stitch.odb flow/place.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)) $(STAMPS)/tools.sha
 	$(call run_stage,flow/place.tcl,4_place)
+	@grep -h '^Stage place:' $(LOGS)/4_place.log
+
+cts: build/flow/5_cts.odb
+
+build/flow/5_cts.odb: $(call stamps,build/flow/4_place.odb flow/cts.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)) $(STAMPS)/tools.sha
+	$(call run_stage,flow/cts.tcl,5_cts)
+	@grep -h -E '^(Clock insertion|Stage cts):' $(LOGS)/5_cts.log
+
+route: build/flow/final.odb build/flow/route.png
+
+build/flow/final.odb: $(call stamps,build/flow/5_cts.odb flow/route.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)) $(STAMPS)/tools.sha
+	$(call run_stage,flow/route.tcl,6_route)
+	@grep -h -E '^(Global route|Detailed route|Stage route):' $(LOGS)/6_route.log
+
+build/flow/route.png: $(call stamps,build/flow/final.odb flow/picture.tcl)
+	STAGE=final PICTURE_OUT=$@ $(PICTURE) flow/picture.tcl > $(LOGS)/route_picture.log 2>&1 || (tail -20 $(LOGS)/route_picture.log; exit 1)
+
+# A global route that overflows stops the route stage. Its crowded places are drawn over the macros.
+congestion:
+	klayout -zz -r flow/congestion_picture.py
+
+gds: build/flow/final.gds
+
+GDS_MERGE := klayout -zz -r
+
+build/flow/final.gds: $(call stamps,build/flow/final.odb flow/merge_gds.py)
+	$(GDS_MERGE) flow/merge_gds.py > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+	@tail -1 $(LOGS)/gds.log
 
 build/flow/reports/place_%.rpt: $(call stamps,build/flow/4_place.odb flow/report_mode.tcl $(FLOW_COMMON) constraints/ppu_%.sdc $(FLOW_SDC)) $(STAMPS)/tools.sha
 	@mkdir -p build/flow/reports
 	MODE=$* $(PNR) flow/report_mode.tcl > $(LOGS)/report_$*.log 2>&1 || (tail -40 $(LOGS)/report_$*.log; exit 1)
 
 build/flow/place.png: $(call stamps,build/flow/4_place.odb flow/picture.tcl)
-	$(PICTURE) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
+	STAGE=4_place PICTURE_OUT=$@ $(PICTURE) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
 
 # CHECKS
 check: build/flow/4_place.odb
-	python3 scripts/check_floorplan.py build/flow/4_place.def --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py build/flow/4_place.def --settings flow/settings.tcl --chains build/flow/chains.txt
 
+# TESTS
+# The model's self-checks, the committed cases against a fresh generation, and the sign-off command's
+# function checks on the RTL.
+test:
+	python3 model/test_model.py
+	rm -rf build/cases
+	python3 model/gen_cases.py --out build/cases > build/cases.log
+	diff -r -q -x README.rst tests/cases build/cases
+	signoff run signoff/ppu.toml --only lock,design,bench,mutants -j 4 --out build/signoff/function
+
+# CI FLOW
+# The flow at full size as far as it reaches. Until the block first routes, the routing stage may stop on
+# global-route overflow only while signoff/pending lists that as the row flow_route.
+ci-flow: place cts
+	$(MAKE) route || grep -q '^flow_route ' signoff/pending
 
 clean:
 	rm -rf build/synth build/flow build/stamps

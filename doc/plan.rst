@@ -245,7 +245,12 @@ ppu_reset_sync       reset synchronizer, asynchronous assert, synchronous releas
 ==================== =============================================================
 
 ``LANES`` is the sizing parameter in ``ppu_pkg``. It may be 4 to 10. The trial
-budget is ``32 * LANES`` trials a sector.
+budget is ``32 * LANES`` trials a sector. Each lane costs about 4,200 cells and
+the rest of the block about 69,000 (run R01), so ``LANES`` is 4, the size that
+comes nearest the planned 82,000 instances, with 128 trials a sector. The
+budget table above is the plan's for 8 lanes. With 4 lanes the bench measures
+2,855 cycles from the last input beat to the end of the trials for the sector
+with 64 unsatisfied checks, and 2,854 with all 64 in one row.
 
 Clocks and resets
 -----------------
@@ -343,8 +348,10 @@ Floorplan
 
 The outline is a rectangle at 1.6:1, long side east-west, at 62% utilization of
 synthesized cells and macros. The macros take 10,307 um2 (12 x 702 + 8 x 102 +
-361 + 2 x 351). The run record of the first synthesis gives the cell area and
-the resulting core.
+361 + 2 x 351). With 4 lanes the synthesized cells take 12,180 um2 of placement
+area (run R03), so the core is ``sqrt((12,180 + 10,307) / 0.62 x 1.6)`` =
+240.9 um wide and 150.7 um high. Timing repair and the tree take it to about 68%
+after placement.
 
 Data flows west to east. The sector input, the syndrome builder and the two
 tables sit at the west end, the lanes, crossbar, ranker and flip trial unit in
@@ -363,8 +370,12 @@ the north edge, the TAP, memory test sequencer and scan ports at the south edge.
   of 50 um pitch with VDD and VSS alternating. Straps on M5 and M6 reach the
   macros' M4 supply pins.
 * ``clk`` enters at the middle of the west edge, ``axi_clk`` at the north edge,
-  and ``tap_tck`` at the south edge. The SRAM clock pins join the register tree
-  after it is built.
+  and ``tap_tck`` at the south edge. The SRAM clock pins stay on the tree while
+  it is built, each behind its own clock gate, so that each gate's branch is
+  balanced with the registers. Hanging them on the finished tree instead left
+  every macro behind one gate on a long wire, clocked about 225 ps after the
+  registers with 370 to 500 ps of slew, and hold at -133 ps after 1,838 hold
+  buffers (run R05).
 
 Power
 -----

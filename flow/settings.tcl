@@ -26,11 +26,30 @@ set bump_pitch 50.0
 set bump_offset 25.0                ;# first bump column and row from the die origin
 
 # ROUTING
-set signal_layers {M2 M7}
+set signal_layers {M1 M7}
 set clock_layers {M4 M7}
 
 # PLACEMENT
 set place_density 0.70
+set place_setup_margin 10.0       ;# ps, for the wires and the tree to come
+set slvt_limit 0.32               ;# share of the cells
+
+# CLOCK TREE
+set cts_root_buffer BUFx12_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_max_skew 30.0               ;# ps
+set cts_cluster_size 24
+set axi_root_gap 20.0               ;# ps, largest mean insertion of clk over axi_clk at SS
+set axi_root_buffer BUFx2_ASAP7_75t_L
+set axi_root_fine_buffer BUFx2_ASAP7_75t_SL
+set macro_pins_after_tree 0         ;# 1 holds the SRAM clock pins back from the tree builder
+set cts_setup_margin 5.0            ;# ps
+set hold_margin 10.0                ;# ps, at FF
+
+# ROUTE
+set route_setup_limit 36.0          ;# ps, worst setup miss that still goes on to detailed routing
+set route_time_limit 2400           ;# s
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # SCAN
 set scan_exclude {u_tap.* *reset_sync.*}   ;# instance names kept out of the chains

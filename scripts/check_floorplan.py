@@ -11,6 +11,8 @@ MAX_BANK_DISTANCE = 100.0      # um, bank pin to the crossbar register that serv
 UTILIZATION_TOLERANCE = 0.02   # absolute, for row and site snapping
 ASPECT_TOLERANCE = 0.02        # relative
 CLOCK_PIN_TOLERANCE = 0.05     # share of the edge length around its middle
+CHAIN_COUNT = 24
+CHAIN_BALANCE = 2              # flops, longest chain over shortest
 TRACE_DEPTH = 8                # logic levels searched between a bank pin and a register
 
 BANK_MASTERS = ("fakeram_256x64", "fakeregfile_32x46")
@@ -528,6 +530,114 @@ def check_scan(report, design, masters, settings):
                   + (f", {len(off_enable)} SE pins not driven from scan_en" if off_enable else ""))
 
 
+def read_chains(path):
+    """Chain number -> list of (order, cell, clock), in order."""
+    chains = collections.defaultdict(list)
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 4:
+            raise SystemExit(f"{path}: a chain line needs chain, order, cell and clock: {line.strip()}")
+        chains[int(words[0])].append((int(words[1]), words[2], words[3]))
+    for members in chains.values():
+        members.sort()
+    return chains
+
+
+def traced_source(wiring, net, clock=False):
+    """The instance pin or port behind a net, through buffers, inverters and (for clocks) clock gates,
+    with the number of inversions on the way."""
+    pin_net, drivers, _ = wiring
+    inversions = 0
+    for _ in range(256):
+        driver = drivers.get(net)
+        if driver is None:
+            return None, inversions
+        if driver[0] == "PIN":
+            return driver[:2], inversions
+        master = driver[2]
+        if master.startswith(("BUF", "HB")):
+            net = pin_net.get((driver[0], "A"))
+        elif master.startswith(("INV", "CKINV")):
+            net = pin_net.get((driver[0], "A"))
+            inversions += 1
+        elif clock and master.startswith("ICG"):
+            net = pin_net.get((driver[0], "CLK"))
+        else:
+            return driver[:2], inversions
+    return None, inversions
+
+
+def check_chains(report, design, masters, chains_path, chain_count, balance):
+    chains = read_chains(chains_path)
+    plain_names = {name.replace("\\", ""): name for name in design.components}
+    pin_net, drivers, loads = connectivity(design, masters)
+    drivers = {net: (driver[0], driver[1], design.components[driver[0]][0] if driver[0] != "PIN" else "")
+               for net, driver in drivers.items()}
+    wiring = (pin_net, drivers, loads)
+
+    unknown = [cell for members in chains.values() for _, cell, _ in members if cell not in plain_names]
+    counts = {chain: sum(1 for _, cell, _ in members
+                         if cell in plain_names and SCAN_FLOP_PATTERN.match(design.components[plain_names[cell]][0]))
+              for chain, members in chains.items()}
+    listed = {cell for members in chains.values() for _, cell, _ in members}
+    left_out = [name.replace("\\", "") for name, component in design.components.items()
+                if SCAN_FLOP_PATTERN.match(component[0]) and name.replace("\\", "") not in listed]
+    spread = max(counts.values()) - min(counts.values()) if counts else 0
+    report.result("chain balance", len(chains) == chain_count and spread <= balance and not unknown and not left_out,
+                  f"{len(chains)} chains of {min(counts.values(), default=0)} to {max(counts.values(), default=0)} "
+                  f"scan flops (at most {balance} apart)"
+                  + (f", {len(unknown)} cells not in the DEF (first {unknown[:2]})" if unknown else "")
+                  + (f", {len(left_out)} scan flops in no chain (first {left_out[:2]})" if left_out else ""))
+    if unknown:
+        return
+
+    faults = []
+    lockups = 0
+    for chain, members in sorted(chains.items()):
+        previous = ("PIN", f"scan_in[{chain}]")
+        previous_clock = None
+        crossed = False
+        for position, (_, cell, clock) in enumerate(members):
+            instance = plain_names[cell]
+            master = design.components[instance][0]
+            is_latch = master.startswith("DLL")
+            data_pin, output_pin = ("D", "Q") if is_latch else ("SI", "QN")
+            source, inversions = traced_source(wiring, pin_net.get((instance, data_pin)))
+            if source != previous or inversions % 2:
+                faults.append(f"chain {chain}: {cell}/{data_pin} is not fed by {previous[0]}/{previous[1]}"
+                              + (" (inverted on the way)" if source == previous else ""))
+            traced, _ = traced_source(wiring, pin_net.get((instance, "CLK")), clock=True)
+            actual_clock = traced[1] if traced and traced[0] == "PIN" else None
+            if actual_clock != clock:
+                faults.append(f"chain {chain}: {cell} is listed on {clock} and clocked by {actual_clock}")
+            if is_latch:
+                lockups += 1
+                following = members[position + 1][2] if position + 1 < len(members) else None
+                if previous_clock != "clk" or following != "axi_clk":
+                    faults.append(f"chain {chain}: lockup {cell} stands between {previous_clock} and {following}")
+                crossed = True
+            elif clock == "axi_clk" and previous_clock == "clk":
+                faults.append(f"chain {chain}: no lockup latch between the clk and axi_clk flops at {cell}")
+            elif clock == "clk" and crossed:
+                faults.append(f"chain {chain}: clk flop {cell} after the axi_clk flops")
+            if clock == "axi_clk":
+                crossed = True
+            previous = (instance, output_pin)
+            previous_clock = "lockup" if is_latch else clock
+        last_cell = members[-1][1] if members else ""
+        if re.search(r"_sync\.first_stage", last_cell):
+            faults.append(f"chain {chain}: ends on the synchronizer stage {last_cell}")
+        port_net = next((net for net, terminals in design.nets.items() if ("PIN", f"scan_out[{chain}]") in terminals), None)
+        source, inversions = traced_source(wiring, port_net) if port_net else (None, 0)
+        if source != previous or inversions % 2:
+            faults.append(f"chain {chain}: scan_out[{chain}] is not driven by the last cell {last_cell}")
+    report.result("chain order", not faults,
+                  f"{sum(len(members) for members in chains.values())} cells in order, {lockups} lockup latches"
+                  + (f", {len(faults)} faults, first: {'; '.join(faults[:3])}" if faults else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF")
@@ -537,13 +647,15 @@ def main():
                                                 "by default bank_register_pattern of the settings")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7"))
+    parser.add_argument("--chains", help="chain description (chain, order, cell, clock); checks the chains against the DEF")
     arguments = parser.parse_args()
 
     lef = os.path.join(arguments.platform, "lef")
     lef_files = [os.path.join(lef, name) for name in (
         "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
         "fakeram_256x64.lef", "fakeregfile_32x46.lef", "fakeram7_128x64.lef", "fakeram7_256x32.lef")]
-    for path in lef_files + [arguments.def_file, arguments.settings, arguments.netlist]:
+    for path in lef_files + [arguments.def_file, arguments.settings, arguments.netlist] + \
+            ([arguments.chains] if arguments.chains else []):
         if not os.path.isfile(path):
             raise SystemExit(f"missing input {path}")
 
@@ -564,6 +676,8 @@ def main():
         raise SystemExit("no pattern for the bank registers: give --registers or bank_register_pattern")
     check_bank_distance(report, design, masters, macros, pattern)
     check_scan(report, design, masters, settings)
+    if arguments.chains:
+        check_chains(report, design, masters, arguments.chains, CHAIN_COUNT, CHAIN_BALANCE)
     if report.failures:
         print(f"{report.failures} floorplan checks failed")
         sys.exit(1)
