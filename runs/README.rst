@@ -1,0 +1,28 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are setup at SS on
+``clk`` with the flow constraints; hold is the worst hold slack at FF. A dash
+means the stage did not reach that figure.
+
+===== ============ ========= ================ ========= ========== ========= ========== ===== ============
+Run   RTL commit   Stage     Cells            WNS (ps)  TNS (ns)   Hold (ps) Overflow   DRC   Area (um2)
+===== ============ ========= ================ ========= ========== ========= ========== ===== ============
+R01   287c1b3      synthesis 85,810 (4 lanes) -111 est  --         --        --         --    22,152.5
+R02   before       placement 102,584 (8)      -1308.8   -722.3     -1.8      --         --    24,431.8
+R03   287c1b3      placement 94,170           -43.7     -0.33      --        --         --    36,300 core
+R04   c9338d8*     placement 98,753           +29.6     0          -0.1      --         --    37,600 core
+R05   c9338d8*     clock     101,925          -5.6      -0.009     +10.0     --         --    37,600 core
+R06   c9338d8*     gl. route 104,290          -122.6    -2.85      +9.7      17,564     --    37,600 core
+R08   c9338d8      gl. route 104,891          -211.1    -10.08     +2.2      26,263     --    37,570 core
+===== ============ ========= ================ ========= ========== ========= ========== ===== ============
+
+Records: ``r01_lanes.rst``, ``r02_first_place.rst``, ``r03_place_repair.rst``,
+``r04_place_scan.rst``, ``r05_cts.rst``, ``r06_global_route.rst``.
+
+R07 holds the partial sign-off runs (function checks and the early run).
+R08 (``r08_committed_rtl.rst``) repeats R04 to R06 on the committed RTL: placement
++8.5 ps, tree +2.3 ps with hold +9.5 ps, then global route as above.
+
+``c9338d8*`` is that commit with an earlier state of ``rtl/ppu_walk_lane.sv``,
+as R04 says.
