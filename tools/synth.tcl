@@ -55,7 +55,7 @@ set_dont_touch $clock_gates
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort medium
+synthesize -effort medium -stages $out/stages
 
 # RESULTS
 write_netlist $out/ppu_top.v
