@@ -1,5 +1,7 @@
 include tools/tools.mk
 
+.DELETE_ON_ERROR:
+
 .PHONY: all synth floorplan place cts route congestion gds check test ci-flow clean FORCE
 all: gds
 
@@ -128,3 +130,6 @@ ci-flow: place cts
 
 clean:
 	rm -rf build/synth build/flow build/stamps
+
+# EQUIVALENCE
+include tools/equiv.mk
