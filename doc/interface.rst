@@ -225,8 +225,9 @@ A table access (read or write) ends with SLVERR, and changes nothing, when:
 A table write decided in the same ``clk`` cycle as a captured ``sin_sos`` loses
 to the sector and ends with SLVERR, and the sector is processed with the old
 table. A high-half column write that ends with SLVERR leaves the staging
-register as it was. A table access that the core has performed before ``rst_n`` asserts ends with
-OKAY; one that the core has not yet performed ends with SLVERR. Reads and writes on the two channels may meet on
+register as it was. A table access that the core has performed before
+``rst_n`` asserts ends with OKAY, and one that it has not yet performed ends
+with SLVERR. Reads and writes on the two channels may meet on
 the same table word. The order between them is then free: the read returns the
 old or the new word, never a mix.
 
