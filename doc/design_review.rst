@@ -125,3 +125,38 @@ added rows S1 and S2.
        the synchronized start and the memory test multiplexer selects.
      - Reset runs from a random start with the TAP never reset, and a start
        with ``scan_mbist_en`` low in the bench run ``mbist``.
+
+Changes made after the review
+-----------------------------
+
+These changes to the plan came from the implementation. They are in the
+specification, and each is covered by the test or run named, but they have not
+had a review pass of their own yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Covered by
+   * - A trial in flight is corrected by the toggles of a later-retired
+       commit instead of being evaluated again
+     - Saves the re-read; syndrome reads are held two cycles after a commit
+     - Model cases in the bench; processing unit bench with the correction
+       removed fails 26 times
+   * - Flip log entries hold the rank and the old check values, and undo
+       writes those values back
+     - Undo needs no syndrome read
+     - Cases ``unfixable``, ``row64``, ``work3``, ``work7`` (undo to the
+       received sector)
+   * - One XOR word register per row in the syndrome builder, with up to
+       three queue pushes in a crossing beat
+     - Fewer registers; the queue peaks at 3 of 4 entries
+     - Case ``beat42``; queue overflow assertion
+   * - The SRAM clock pins stay on the tree while it is built
+     - Hanging them on afterwards left hold at -133 ps
+     - Run R05
+   * - Reliability reads by several lanes are not merged, only syndrome reads
+     - Reliability banks are about 8% busy; saves about 400 cells a lane
+     - Bench process cycles (2,855 against 5,500)
