@@ -105,10 +105,16 @@ from the design review (Design review).
      - R1
    * - ``+test=directed``
      - Sends clean, single, pair, tie, two_in_word, beat42, over64, exact64
-       (last beat exactly in cycle 3,583), row64 and unfixable with random
-       gaps or one beat a cycle, with noise on the link, and a ``sin_sos`` in
-       cycle 5,000 of the first sector that must be dropped and counted. A
-       last sector of 3,000 beats is checked for timing only.
+       (last beat exactly in cycle 3,583), row64, unfixable, cluster and chain
+       with random gaps or one beat a cycle, with noise on the link, and a
+       ``sin_sos`` in cycle 5,000 of the first sector that must be dropped and
+       counted. A last sector of 3,000 beats is checked for timing only.
+       In cluster, six errors of one column are committed by single flips,
+       with their row 0 checks in one syndrome word, and a pair through one of
+       their checks fixes the sector. In chain, four pairs commit in turn. The
+       second and third each toggle a check that the pair before toggled, and
+       the last owns an unsatisfied check in a row 1 word that the first pair
+       writes, whose two row 1 checks lie in different words.
      - Interface, West edge rules, East edge. Specification, Trial order,
        Trial evaluation and commit, End of the trial phase.
      - R1, L2, L3, S1
@@ -228,8 +234,12 @@ Notes
 * A ``sin_sos`` in the first two cycles after ``rst_n`` rises, while the
   synchronizer still holds the core in reset, is not sent by any run, so the
   rule that it is ignored is not tested.
-* A mutant run on an earlier RTL with 4 lanes caught 25 of 30 mutants over all
-  modules (26 needed) and 12 of 20 in control logic (14 needed). Most survivors
-  sit in read merging, the commit path, the ranker and the table handshake
-  timing, and change only cycle counts that the specification does not fix.
-  The current figures are in the CI's function run.
+* With the cluster and chain sectors, a mutant run with 4 lanes caught 26 of 30
+  mutants over all modules (26 needed) and 16 of 20 in control logic (14
+  needed). The survivors sit in read merging, the ranker's reset lane, the flip
+  queue throttle, a clock gate's test enable, the loader, the order of the
+  syndrome write stages, the memory test and the table handshake. Most of them
+  are expected to change only cycle counts that the specification does not
+  fix. The throttle would need a long burst of pair commits to one
+  reliability word, which no case has. The current figures are in the CI's
+  function run.

@@ -4,6 +4,7 @@ import os
 import random
 import sys
 import time
+from collections import Counter
 
 import numpy as np
 
@@ -92,6 +93,42 @@ class Builder:
             taken_checks |= checks
             bits.append(bit)
         return bits
+
+    def ladder(self, rng, column, steps, taken_checks, row, align):
+        """Errors at consecutive offsets of one column, the first one's check in row within align of a word start."""
+        for _ in range(ATTEMPTS):
+            start = rng.randrange(CIRCULANT // 16) * 16 + rng.randrange(align)
+            offset = (start + self.code.shift[(row, column)]) % CIRCULANT
+            bits = [column * CIRCULANT + (offset + step) % CIRCULANT for step in range(steps)]
+            checks = set().union(*(self.checks(bit) for bit in bits))
+            if checks & taken_checks:
+                continue
+            taken_checks |= checks
+            return bits
+        raise CaseError("ladder: no free offset")
+
+    def linked_pair(self, rng, check, taken_checks, avoid=(), alone=False):
+        """A 4-cycle pair with one bit on the given check, its other five checks free.
+
+        With alone set, the check is not one of the two that the pair shares.
+        """
+        row, index = divmod(check, CIRCULANT)
+        options = [(first, second, delta, side) for first, second, delta in self.four_cycles
+                   for side in (0, 1) if row in self.code.column_rows[(first, second)[side]]]
+        rng.shuffle(options)
+        for first, second, delta, side in options:
+            column = (first, second)[side]
+            offset = (index + self.code.shift[(row, column)]) % CIRCULANT
+            if side:
+                offset = (offset - delta) % CIRCULANT
+            pair = [first * CIRCULANT + offset, second * CIRCULANT + (offset + delta) % CIRCULANT]
+            checks = self.checks(pair[0]) | self.checks(pair[1])
+            own = self.checks(pair[0]) ^ self.checks(pair[1]) if alone else checks
+            if len(checks) != 6 or check not in own or set(pair) & set(avoid) or (checks - {check}) & taken_checks:
+                continue
+            taken_checks |= checks
+            return pair
+        raise CaseError("no 4-cycle pair through the check")
 
     # SECTORS
 
@@ -186,6 +223,21 @@ class Builder:
         if not (result.fixed and result.log and len(result.log[-1].ranks) == 2):
             return False
         return not alone or all(t.decision == "reject" for t in result.log[:-1])
+
+    def commit_toggles(self, result):
+        """Every trial that commits, with the checks it toggles."""
+        commits = []
+        for trial in result.log:
+            if trial.decision != "reject":
+                checks = [check for bit in trial.bits for check in self.checks(bit)]
+                commits.append((trial, {check for check in checks if checks.count(check) == 1}))
+        return commits
+
+    def later_commits(self, result, gap):
+        """Commits at least gap trials after an earlier commit that toggle a check it toggled."""
+        commits = self.commit_toggles(result)
+        return [(first.index, second.index) for first, first_checks in commits for second, second_checks in commits
+                if second.index >= first.index + gap and first_checks & second_checks]
 
     def unfixable(self, result, hard):
         return (not result.fixed and 2 <= result.initial_u <= model.MAX_UNSAT
@@ -292,6 +344,67 @@ def case_tie(builder, rng, singles=3):
     return hard, rel, result
 
 
+def case_cluster(builder, rng, steps=6):
+    taken = set()
+    column = rng.choice([c for c in range(COLUMNS) if 0 in builder.code.column_rows[c]])
+    errors = builder.ladder(rng, column, steps, taken, row=0, align=16 - steps + 1)
+
+    # a pair through a check of the ladder, tried long after the ladder's commits
+    link = rng.choice(sorted(c for bit in errors for c in builder.checks(bit) if c >= CIRCULANT))
+    errors += builder.linked_pair(rng, link, taken, errors)
+    hard, rel = builder.sector(rng, errors)
+    result = builder.run(hard, rel)
+    require(builder.fixed_by_pair(result), "cluster: not fixed by a last pair")
+    require(sum(t.decision == "commit" and len(t.ranks) == 1 for t in result.log) == steps,
+            "cluster: ladder not committed by singles")
+    row0_words = Counter(c // 16 for c in result.unsat if c < CIRCULANT)
+    require(max(row0_words.values(), default=0) >= steps - 1, "cluster: row 0 checks not in one word")
+    require(builder.later_commits(result, 16), "cluster: the pair does not read a committed check")
+    return hard, rel, result
+
+
+def case_chain(builder, rng, links=3):
+    code = builder.code
+    meet = [(first, second, delta) for first, second, delta in builder.four_cycles
+            if len(set(code.column_rows[first]) & set(code.column_rows[second])) >= 3]
+    require(meet, "chain: no 4-cycle whose columns meet in a third row")
+    first, second, delta = rng.choice(meet)
+    offset = rng.randrange(CIRCULANT)
+    errors = [first * CIRCULANT + offset, second * CIRCULANT + (offset + delta) % CIRCULANT]
+    taken = builder.checks(errors[0]) | builder.checks(errors[1])
+    require(len(taken) == 6, "chain: first pair not a 4-cycle")
+
+    # every further pair shares one check with the pair before it
+    for _ in range(links - 1):
+        check = rng.choice(sorted(builder.checks(errors[-1]) - builder.checks(errors[-2])))
+        errors += builder.linked_pair(rng, check, taken, errors)
+
+    # the last pair owns check 6 of the word that the first pair's second bit writes in row 1
+    row1 = [c for bit in errors[:2] for c in builder.checks(bit) if c // CIRCULANT == 1]
+    require(len(row1) == 2 and row1[0] // 16 != row1[1] // 16, "chain: first pair not in two row 1 words")
+    target = row1[1] // 16 * 16 + 6
+    require(target not in taken, "chain: check 6 of the word is taken")
+    errors += builder.linked_pair(rng, target, taken, errors, alone=True)
+    hard, rel = builder.sector(rng, errors)
+    result = builder.run(hard, rel)
+    pairs = [t for t in result.log if t.decision != "reject" and len(t.ranks) == 2]
+    require(result.fixed and len(pairs) == links + 1, "chain: not fixed by one commit per pair")
+    both_rows = 0
+    for trial, net in builder.commit_toggles(result):
+        if len(trial.ranks) == 2:
+            a_rows = {c // CIRCULANT for c in builder.checks(trial.bits[0]) & net}
+            b_rows = {c // CIRCULANT for c in builder.checks(trial.bits[1]) & net}
+            both_rows += len(a_rows & b_rows)
+    require(both_rows, "chain: no pair commit with both bits in one row")
+    require(len(builder.later_commits(result, 8)) >= links - 1, "chain: commits do not read earlier commits")
+
+    # the first pair is tried in the order built, well before the last pair
+    index = {t.bits: t.index for t in pairs}
+    last = index.get(tuple(errors[-2:]), index.get(tuple(errors[:-3:-1]), -1))
+    require(tuple(errors[:2]) in index and last >= index[tuple(errors[:2])] + 8, "chain: pairs in the wrong order")
+    return hard, rel, result
+
+
 def work_case(kind, isolated=0):
     def build(builder, rng):
         taken = set()
@@ -341,6 +454,8 @@ CASES = [
     ("work5", work_case("pair")),
     ("work6", work_case("shared")),
     ("work7", work_case("unfixable", 10)),
+    ("cluster", case_cluster),
+    ("chain", case_chain),
 ]
 
 

@@ -26,10 +26,23 @@ run every goal is met: process cycles 2,855 (at most 5,500), 32 trials a lane
 (at least 32), latency 9,216 (exactly), memory test 5,124 cycles (at most
 5,999).
 
-The mutant miss stands in ``signoff/pending``. The survivors are in syndrome
-read merging in the crossbar, the syndrome writes of the commit path, the
-check scanner's list FIFO, the ranker's lane counter reset, the memory test's
-last read and the table handshake.
+Survivors were in syndrome read merging in the crossbar, the syndrome writes
+of the commit path, the check scanner's list FIFO, the ranker's lane counter
+reset, the memory test's last read and the table handshake. Two new sectors
+(``cluster`` and ``chain``: commits whose later trials read the checks they
+toggled, in shared syndrome words) were added to the directed run, and the
+mutant check was run again on the same RTL (818 s)::
+
+  all: 26 of 30 caught (26 needed)
+  control: 16 of 20 caught (14 needed)
+
+Newly caught: the syndrome write mask of a pair commit, the check scan FIFO
+pop, the pair commit's same-word flag and the crossbar's same-word merge. Still
+surviving: read merging by bank, a clock gate's test enable, the ranker's lane
+reset, the flip queue throttle, the loader, the order of the syndrome write
+stages, the memory test's last read and the table handshake. The main draw
+passes with no margin. That run had the directed watchdog at 200,000 cycles;
+it is 170,000 in the committed bench, which can only catch more.
 
 Early run on the placed DEF of R04 (``--early``, all four modes, SS and FF,
 ideal clocks):
