@@ -363,7 +363,10 @@ the north edge, the TAP, memory test sequencer and scan ports at the south edge.
   pairs (``MY`` beside ``R0``) that share one pin channel. No bank pin is more
   than 100 um (Manhattan) from the crossbar register that serves it.
 * The 8 syndrome banks sit beside the flip trial unit, because the 5-cycle
-  commit loop runs through them.
+  commit loop runs through them. The flip log stands on the east edge of the
+  core at the middle of the band. Beside the syndrome row it left two gaps of
+  about 9 um at the band's east end, through which every wire between the
+  band and the east logic crowded (runs R08 and R09).
 * Each pin channel holds the wrapper's test multiplexer and controller, and room
   for about five hold buffers on each input.
 * Signals route on M1 to M7. The supply grid is on M8 and M9 under a bump array

@@ -138,20 +138,24 @@ set table_x [expr {$core_left + $west_width + $macro_halo}]
 put_macro $row_table $table_x [expr {$band_middle - $row_height_table / 2}] MY
 put_macro $column_table $table_x [expr {$band_middle + $row_height_table / 2 + 2 * $macro_halo}] MY
 
-# The syndrome banks stand in the middle band beside the flip trial unit, as four mirrored pairs in a row,
-# with the flip log east of them.
+# The syndrome banks stand in the middle band beside the flip trial unit, as four mirrored pairs in a row
+# that ends one log width short of the bank field's east edge.
 lassign [master_size [lindex $syndrome 0]] syndrome_width syndrome_height
 lassign [master_size $flip_log] log_width log_height
 set syndrome_channel [expr {$channel_width / 2}]
 set syndrome_pair [expr {2 * $syndrome_width + $syndrome_channel}]
-set log_x [expr {$field_left + $field_width - $log_width}]
-set syndrome_left [expr {$log_x - 2 * $macro_halo - 4 * $syndrome_pair - 3 * 2 * $macro_halo}]
+set syndrome_right [expr {$field_left + $field_width - $log_width - 2 * $macro_halo}]
+set syndrome_left [expr {$syndrome_right - 4 * $syndrome_pair - 3 * 2 * $macro_halo}]
 set syndrome_y [expr {$band_middle - $syndrome_height / 2}]
 for {set pair 0} {$pair < 4} {incr pair} {
     set x [expr {$syndrome_left + $pair * ($syndrome_pair + 2 * $macro_halo)}]
     put_macro [lindex $syndrome [expr {2 * $pair}]] $x $syndrome_y MY
     put_macro [lindex $syndrome [expr {2 * $pair + 1}]] [expr {$x + $syndrome_width + $syndrome_channel}] $syndrome_y R0
 }
+# The flip log stands on the east edge of the core. In the band's east end it left two gaps of 9 um
+# between its halo and the bank register fences, and all wires between the band and the east logic
+# crowded through them.
+set log_x [expr {$core_left + $site_width * floor(($core_width - $log_width) / $site_width)}]
 put_macro $flip_log $log_x [expr {$band_middle - $log_height / 2}] R0
 
 # BANK REGISTERS

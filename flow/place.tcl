@@ -9,7 +9,7 @@ set_wire_rc -clock -layer M5
 
 # TIMED GLOBAL PLACEMENT
 # The placement goes on from where the chains were stitched, now weighted by slack.
-global_placement -timing_driven -virtual_cts -incremental -density $place_density
+global_placement -timing_driven -routability_driven -virtual_cts -incremental -density $place_density
 
 # PORT BUFFERS AND DESIGN RULES
 # Every port that switches gets its own buffer. scan_en and the other test controls are free in the flow

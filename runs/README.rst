@@ -15,6 +15,7 @@ R04   c9338d8*     placement 98,753           +29.6     0          -0.1      -- 
 R05   c9338d8*     clock     101,925          -5.6      -0.009     +10.0     --         --    37,600 core
 R06   c9338d8*     gl. route 104,290          -122.6    -2.85      +9.7      17,564     --    37,600 core
 R08   c9338d8      gl. route 104,891          -211.1    -10.08     +2.2      26,263     --    37,570 core
+R09   a904820      gl. route 104,140          -140.7    -2.74      +10.0     0          --    37,570 core
 ===== ============ ========= ================ ========= ========== ========= ========== ===== ============
 
 Records: ``r01_lanes.rst``, ``r02_first_place.rst``, ``r03_place_repair.rst``,
@@ -23,6 +24,8 @@ Records: ``r01_lanes.rst``, ``r02_first_place.rst``, ``r03_place_repair.rst``,
 R07 holds the partial sign-off runs (function checks and the early run).
 R08 (``r08_committed_rtl.rst``) repeats R04 to R06 on the committed RTL: placement
 +8.5 ps, tree +2.3 ps with hold +9.5 ps, then global route as above.
+R09 (``r09_flip_log_east.rst``) moves the flip log to the east edge and makes
+placement routability-driven: global route without overflow, setup -140.7 ps.
 
 ``c9338d8*`` is that commit with an earlier state of ``rtl/ppu_walk_lane.sv``,
 as R04 says.
