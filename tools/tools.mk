@@ -8,6 +8,10 @@ SYNTH := gatesyn tools/synth.tcl
 # Place and route: laypnr takes OpenROAD's commands and runs one script of flow/ per stage.
 PNR := laypnr -threads $(THREADS) -no_splash -exit
 
+# Procedures that the layout scripts call for checks of the place and route tool's own.
+FLOW_HOOKS := tools/hooks.tcl
+export FLOW_HOOKS
+
 # Simulation and equivalence.
 SIM := poppy sim
 EQUIV := eqcheck --config

@@ -1,0 +1,9 @@
+# Tool hooks for the layout scripts. flow/route.tcl calls these procedures by name; a change of place and
+# route tool replaces this file alone.
+
+# ROUTABILITY
+# laypnr's check_routability routes a copy of the design without timing and writes each crowded place to
+# the report. Returns 1 when the design routes.
+proc flow_routability {report} {
+    return [check_routability -report_file $report]
+}
