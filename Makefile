@@ -2,7 +2,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts route congestion gds check test ci-flow clean FORCE
+.PHONY: all synth views floorplan place cts route congestion gds check test ci-flow clean FORCE
 all: gds
 
 # CONTENT STAMPS
@@ -41,6 +41,18 @@ build/synth/ppu_top.v: $(call stamps,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl) $
 	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/ppu_flow.sdc SYNTH_OUT=build/synth \
 	    $(SYNTH) > build/synth/synth.log 2>&1 || (tail -40 build/synth/synth.log; exit 1)
 	@grep -h 'FLOW-040' build/synth/synth.log
+
+# MACRO VIEWS
+# Run-time copies of the four macro Liberty views with the sheet's clock energy, read by the sign-off
+# configuration. They are derived from the kit at build time and never committed.
+VIEW_MACROS := fakeram_256x64 fakeregfile_32x46 fakeram7_128x64 fakeram7_256x32
+VIEWS := $(addprefix build/views/,$(addsuffix .lib,$(VIEW_MACROS)))
+
+views: $(VIEWS)
+
+$(VIEWS) &: $(call stamps,scripts/macro_views.py)
+	python3 scripts/macro_views.py --out build/views > build/views.log
+	@cat build/views.log
 
 # LAYOUT
 # Each stage starts from the database that the stage before it saved, and saves its own as .odb and .def.
@@ -82,7 +94,7 @@ build/flow/5_cts.odb: $(call stamps,build/flow/4_place.odb flow/cts.tcl flow/rep
 
 route: build/flow/final.odb build/flow/route.png
 
-build/flow/final.odb: $(call stamps,build/flow/5_cts.odb flow/route.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)) $(STAMPS)/tools.sha
+build/flow/final.odb: $(call stamps,build/flow/5_cts.odb flow/route.tcl flow/report_stage.tcl $(FLOW_HOOKS) $(FLOW_COMMON) $(FLOW_SDC)) $(STAMPS)/tools.sha
 	$(call run_stage,flow/route.tcl,6_route)
 	@grep -h -E '^(Global route|Detailed route|Stage route):' $(LOGS)/6_route.log
 
@@ -109,13 +121,14 @@ build/flow/place.png: $(call stamps,build/flow/4_place.odb flow/picture.tcl)
 	STAGE=4_place PICTURE_OUT=$@ $(PICTURE) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
 
 # CHECKS
-check: build/flow/4_place.odb
+check: build/flow/4_place.odb build/flow/reports/place_func.rpt build/flow/reports/place_mbist.rpt
 	python3 scripts/check_floorplan.py build/flow/4_place.def --settings flow/settings.tcl --chains build/flow/chains.txt
+	python3 scripts/check_reset_reach.py build/flow/reports/place_func_reset_reach.rpt build/flow/reports/place_mbist_reset_reach.rpt
 
 # TESTS
 # The model's self-checks, the committed cases against a fresh generation, and the sign-off command's
 # function checks on the RTL.
-test:
+test: views
 	python3 model/test_model.py
 	rm -rf build/cases
 	python3 model/gen_cases.py --out build/cases > build/cases.log
@@ -125,7 +138,7 @@ test:
 # CI FLOW
 # The flow at full size as far as it reaches. Until the block first routes, the routing stage may stop on
 # global-route overflow only while signoff/pending lists that as the row flow_route.
-ci-flow: place cts
+ci-flow: views place cts
 	$(MAKE) route || grep -q '^flow_route ' signoff/pending
 
 clean:

@@ -23,8 +23,13 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 
-# The routability check routes a copy without timing and lists each crowded place in its report.
-set routable [check_routability -report_file $reports/route_congestion.rpt]
+# The routability check of the tool hooks routes a copy without timing and lists each crowded place in
+# its report. Without the hooks the stage stops.
+if {![info exists ::env(FLOW_HOOKS)]} {
+    error "FLOW_HOOKS is not set: no routability check"
+}
+source $::env(FLOW_HOOKS)
+set routable [flow_routability $reports/route_congestion.rpt]
 set overflow 0
 if {!$routable} {
     set channel [open $reports/route_congestion.rpt]
