@@ -6,7 +6,7 @@ concrete cases through it: area and pin counts against the floorplan, timing
 budgets across boundaries and corners, clock and power plans, and the design's
 own hazards. Each finding that held is one row below, with its fix in the
 specification and the test or run that covers it. A second pass over the plan
-added rows S1 and S2.
+added rows S1 to S4.
 
 .. list-table::
    :header-rows: 1
@@ -125,6 +125,38 @@ added rows S1 and S2.
        the synchronized start and the memory test multiplexer selects.
      - Reset runs from a random start with the TAP never reset, and a start
        with ``scan_mbist_en`` low in the bench run ``mbist``.
+   * - S3
+     - ``rst_n`` falls just before an ``axi_clk`` edge during a table write.
+       The synchronizer's output is set asynchronously and fed synchronous
+       logic, clock gate enables and the AXI side's SLVERR decision directly,
+       so flops of one state machine could see the core in reset on different
+       edges, lose the write response, or let a clock gate pass a short pulse
+       to a table macro.
+     - high
+     - Two retiming flops without an asynchronous set follow each reset
+       synchronizer, and only their output reaches logic, clock gates and the
+       other domain. Reset now takes effect on the third edge after the port
+       falls and ends on the fourth edge that samples it high. The minimum
+       lengths grew from 8 to 10 cycles.
+     - The reset reach check on the placed design (``make check``): in
+       ``func`` and ``mbist`` a reset port may reach only its synchronizer and
+       first retiming flop, with the flops' set and clear arcs timed. It found
+       3,515 endpoints of ``rst_n`` and 266 of ``axi_aresetn`` on the design
+       before the fix. Bench run ``reset_access`` (``rst_n`` in each cycle of a
+       table write and read).
+   * - S4
+     - An undo writes a syndrome word in the cycle in which a lane reads another
+       check of the same word. The two-port register file gives no read data
+       when both ports take one word on one edge, so the lane can see a wrong
+       check and the unsatisfied count drifts from the syndrome.
+     - high
+     - The crossbar holds a lane's syndrome read for a cycle when an undo
+       writes that word; commit writes already stop every read. The syndrome
+       builder sends no read to the macro for a word that its merge writes on
+       the same edge, and forwards that write's data instead.
+     - The register file model returns unknown data and stops the simulation
+       on such a collision. Every bench run hit it before the fix (first in
+       ``g_syn[1]``, word 15, 6.1 us into each run).
 
 Changes made after the review
 -----------------------------

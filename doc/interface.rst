@@ -24,15 +24,20 @@ so the two domains are synchronous and exchange data without synchronizers.
 ``tap_tck`` is asynchronous, and every crossing to or from it goes through a
 two-flop synchronizer.
 
-Each reset is released synchronously to its own clock inside the block. The
+Each reset is asserted and released synchronously to its own clock inside the
+block: the synchronizer's output passes two retiming flops without an
+asynchronous clear before any logic, clock gate or other domain sees it. A reset
+therefore takes effect on the third rising edge of its clock after the port
+falls, and ends on the fourth rising edge that samples the port high. The
 minimum assertion lengths are:
 
 ============= ======================= =============================================
 Reset         Minimum length          What it must cover
 ============= ======================= =============================================
-rst_n         8 ``clk`` cycles        synchronizer (2), clock gate latch (1), reset
-                                      fan-out register (1), and margin
-axi_aresetn   8 ``axi_clk`` cycles    synchronizer (2), fan-out register (1), margin
+rst_n         10 ``clk`` cycles       synchronizer (2), retiming (2), clock gate
+                                      latch (1), reset fan-out register (1), margin
+axi_aresetn   10 ``axi_clk`` cycles   synchronizer (2), retiming (2), fan-out
+                                      register (1), margin
 tap_trst_n    2 ``tap_tck`` cycles    asynchronous clear of the TAP, status
                                       synchronizers cleared by the same reset
 ============= ======================= =============================================
@@ -40,20 +45,23 @@ tap_trst_n    2 ``tap_tck`` cycles    asynchronous clear of the TAP, status
 What each reset does alone:
 
 * ``rst_n`` clears the core: sector input, processing, sector output, the
-  table access handshake and the memory test controllers. ``sout_valid`` is low
-  from the first ``clk`` edge of the reset until a new sector has been loaded
-  and processed. Beats on the west link are ignored during the reset. The reset ends
-  on the second rising edge of ``clk`` that samples ``rst_n`` high, when the
-  synchronizer releases. A sector whose ``sin_sos`` is sampled on the next edge
-  (the third with ``rst_n`` high) is taken in full. The contents of the tables and banks are kept. The AXI4-Lite side keeps
+  table access handshake and the memory test controllers. The core enters reset
+  on the third rising edge of ``clk`` after ``rst_n`` falls; beats sampled on
+  the two edges before it are still taken. ``sout_valid`` is low from that
+  edge until a new sector has been loaded and processed. Beats on the west link
+  are ignored during the reset. The reset ends on the fourth rising edge of
+  ``clk`` that samples ``rst_n`` high, two edges after the synchronizer
+  releases. A sector whose ``sin_sos`` is sampled on the next edge (the fifth
+  with ``rst_n`` high) is taken in full. The contents of the tables and banks are kept. The AXI4-Lite side keeps
   running: ``STATUS.CORE_READY`` reads 0, and table accesses end with SLVERR.
   The statistics registers keep their values. The TAP keeps running and reads
   the memory test status as cleared.
 * ``axi_aresetn`` clears the AXI4-Lite slave and the statistics registers. An
   access that was in progress is dropped without a response. A table write that
   the core had already taken may have been applied. Sector traffic continues
-  unchanged. The slave holds its ready outputs low until its
-  synchronizer releases on the second rising edge of ``axi_clk`` that samples
+  unchanged. The slave enters reset on the third rising edge of
+  ``axi_clk`` after ``axi_aresetn`` falls, and holds its ready outputs low until
+  its reset ends on the fourth rising edge of ``axi_clk`` that samples
   ``axi_aresetn`` high. An access presented from the first cycle after
   ``axi_aresetn`` rises is accepted normally once ready rises.
 * ``tap_trst_n`` puts the TAP in Test-Logic-Reset and clears ``MBIST_CTRL`` and
@@ -174,7 +182,7 @@ Address     Name          Type  Fields
 Addresses not in the table end with SLVERR. Writes to RO registers end with
 SLVERR and change nothing.
 
-``STATUS.CORE_READY`` is 1 once the core's reset synchronizer has released.
+``STATUS.CORE_READY`` is 1 once the core's reset has ended (synchronizer and retiming released).
 ``BUSY`` is 1 while a sector is in flight, from the cycle after its ``sin_sos``
 is captured until its last output beat. ``MBIST`` is 1 while the memory test
 owns the macros, from the start of the first group until the last controller
@@ -217,7 +225,7 @@ Table access rules
 
 A table access (read or write) ends with SLVERR, and changes nothing, when:
 
-* the core is in reset, up to the release of its reset synchronizer
+* the core is in reset, up to the end of its retimed reset
   (``STATUS.CORE_READY`` is 0),
 * the memory test owns the macros (``STATUS.MBIST`` is 1), or
 * a sector is in flight (``STATUS.BUSY`` is 1).

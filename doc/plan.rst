@@ -270,10 +270,14 @@ the root of ``axi_clk`` until its mean insertion at SS is within 20 ps of that o
 ``ppu_sync`` or is held data qualified by a synchronized flag. In every mode
 these paths are bounded by ``set_max_delay`` of 700 ps with hold not checked.
 
-Each reset port drives a ``ppu_reset_sync`` in its domain. Logic behind it uses
-the synchronized reset synchronously, because the kit's scan flop has no reset
-pin. Only the reset synchronizers and the TAP use asynchronous resets, and they
-are not scanned. ``ppu_clock_gate`` ORs the domain's synchronized reset into its
+Each reset port drives a ``ppu_reset_sync`` in its domain: two flops with an
+asynchronous set, then two retiming flops without one. Logic behind it uses the
+retimed reset synchronously, because the kit's scan flop has no reset pin, and
+because the synchronizer's output changes at any time on assertion: only the
+retimed reset may reach logic, a clock gate's enable or the other synchronous
+domain, so that assertion as well as release arrives on a clock edge. Only the
+synchronizer stages and the TAP use asynchronous resets, and they are not
+scanned; the retiming flops are. ``ppu_clock_gate`` ORs the domain's synchronized reset into its
 enable, so that a synchronous reset reaches registers behind a closed gate. The
 minimum reset lengths and what each reset does alone are in the interface note.
 

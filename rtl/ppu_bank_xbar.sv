@@ -86,9 +86,12 @@ module ppu_bank_xbar import ppu_pkg::*; (
 
   // SYNDROME READ ARBITRATION
   // The winner of a bank is the first requester in priority order. Every lane asking for the same word
-  // of that bank is granted with it and shares the access.
+  // of that bank is granted with it and shares the access. A read of the word that an undo writes in the
+  // same cycle waits a cycle: the macro gives no read data when both ports take one word on one edge.
+  // Commit writes need no such test, because syn_hold stops every read while they are written.
   logic [LANES-1:0][LANES-1:0] syn_same_bank;
   logic [LANES-1:0][LANES-1:0] syn_same_word;
+  logic [LANES-1:0]            syn_collide;
   logic [LANES-1:0]            syn_ask;
   logic [LANES-1:0]            syn_win;
   logic [SYN_BANKS-1:0]        syn_read;
@@ -96,7 +99,13 @@ module ppu_bank_xbar import ppu_pkg::*; (
 
   always_comb begin
     for (int m = 0; m < LANES; m++) begin
-      syn_ask[m] = syn_req_valid[m] && !syn_hold;
+      syn_collide[m] = 1'b0;
+      for (int b = 0; b < SYN_BANKS; b++) begin
+        if (syn_req_bank[m][b] && syn_write[b] && syn_write_word[b] == syn_req_word[m]) begin
+          syn_collide[m] = 1'b1;
+        end
+      end
+      syn_ask[m] = syn_req_valid[m] && !syn_hold && !syn_collide[m];
     end
     for (int p = 0; p < LANES; p++) begin
       for (int m = 0; m < LANES; m++) begin

@@ -2,6 +2,7 @@
 module ppu_check_scan import ppu_pkg::*; (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         reset_early,   // for the assertions only
 
   input  logic                         start,
   input  logic [SYN_BANKS-1:0][31:0]   written,
@@ -27,7 +28,7 @@ module ppu_check_scan import ppu_pkg::*; (
   logic       counting;
   logic [4:0] count_word;
   logic       count_issue;
-  logic [7:0] count_stage;     // marks the last word on its way to the offsets
+  logic [8:0] count_stage;     // marks the last word on its way to the offsets
 
   assign count_issue = counting;
 
@@ -37,7 +38,7 @@ module ppu_check_scan import ppu_pkg::*; (
       count_word <= '0;
       count_stage <= '0;
     end else begin
-      count_stage <= {count_stage[6:0], counting & (count_word == 5'd31)};
+      count_stage <= {count_stage[7:0], counting & (count_word == 5'd31)};
       if (start) begin
         counting <= 1'b1;
         count_word <= '0;
@@ -52,26 +53,43 @@ module ppu_check_scan import ppu_pkg::*; (
 
   // READ PIPELINE
   logic                       list_active;
+  logic [SYN_BANKS-1:0]       row_active;    // copies of list_active, one per row
+  logic                       list_idle;     // every row and port was idle in the last cycle of the list pass
+  // Each read carries a tag of its pass (count or list) down the pipeline, so that the rows need not
+  // look at the shared list_active to tell the two apart.
   logic [SYN_BANKS-1:0]       list_issue;
   logic [SYN_BANKS-1:0][4:0]  list_addr;
+  logic [SYN_BANKS-1:0]       read_count;
+  logic [SYN_BANKS-1:0]       read_list;
   logic [SYN_BANKS-1:0]       read_written;
-  logic [SYN_BANKS-1:0]       wait_valid;
+  logic [SYN_BANKS-1:0]       wait_count;
+  logic [SYN_BANKS-1:0]       wait_list;
   logic [SYN_BANKS-1:0][4:0]  wait_addr;
   logic [SYN_BANKS-1:0]       wait_written;
-  logic [SYN_BANKS-1:0]       data_valid;
+  logic [SYN_BANKS-1:0]       data_count;
+  logic [SYN_BANKS-1:0]       data_list;
   logic [SYN_BANKS-1:0][4:0]  data_addr;
-  logic [SYN_BANKS-1:0]       data_written;
+  logic [SYN_BANKS-1:0][31:0] data_place;    // the word counted in this cycle, one-hot
+  logic [SYN_BANKS-1:0]       data_nonzero;
   logic [SYN_BANKS-1:0][15:0] data_word;
+
+  assign syn_rd_en = read_count | read_list;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      syn_rd_en <= '0;
-      wait_valid <= '0;
-      data_valid <= '0;
+      read_count <= '0;
+      read_list <= '0;
+      wait_count <= '0;
+      wait_list <= '0;
+      data_count <= '0;
+      data_list <= '0;
     end else begin
-      syn_rd_en <= {SYN_BANKS{count_issue}} | list_issue;
-      wait_valid <= syn_rd_en;
-      data_valid <= wait_valid;
+      read_count <= {SYN_BANKS{count_issue}};
+      read_list <= list_issue;
+      wait_count <= read_count;
+      wait_list <= read_list;
+      data_count <= wait_count;
+      data_list <= wait_list;
     end
   end
 
@@ -82,38 +100,35 @@ module ppu_check_scan import ppu_pkg::*; (
       wait_addr[r] <= syn_rd_addr[r];
       wait_written[r] <= read_written[r];
       data_addr[r] <= wait_addr[r];
-      data_written[r] <= wait_written[r];
-      if (wait_valid[r]) begin
+      for (int i = 0; i < 32; i++) begin
+        data_place[r][i] <= wait_count[r] && wait_addr[r] == 5'(i);
+      end
+      if (wait_count[r] | wait_list[r]) begin
         data_word[r] <= syn_rd_data[r];
+        data_nonzero[r] <= wait_written[r] & (|syn_rd_data[r]);
       end
     end
   end
 
   // TALLY
   // A word not written in this sector counts as zero.
-  logic [SYN_BANKS-1:0][15:0] counted_word;
   logic [SYN_BANKS-1:0]       tally_valid;
   logic [SYN_BANKS-1:0][4:0]  tally;
   logic [SYN_BANKS-1:0][9:0]  row_count;
+  logic [SYN_BANKS-1:0][9:0]  row_total;     // row_count a cycle later, placed with the offset adders
   logic [SYN_BANKS-1:0][31:0] nonzero;
-
-  always_comb begin
-    for (int r = 0; r < SYN_BANKS; r++) begin
-      counted_word[r] = data_written[r] ? data_word[r] : 16'b0;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       tally_valid <= '0;
     end else begin
-      tally_valid <= data_valid & ~{SYN_BANKS{list_active}};
+      tally_valid <= data_count;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < SYN_BANKS; r++) begin
-      tally[r] <= 5'($countones(counted_word[r]));
+      tally[r] <= data_nonzero[r] ? 5'($countones(data_word[r])) : 5'd0;
     end
   end
 
@@ -124,8 +139,11 @@ module ppu_check_scan import ppu_pkg::*; (
       end else if (tally_valid[r]) begin
         row_count[r] <= row_count[r] + 10'(tally[r]);
       end
-      if (data_valid[r] && !list_active) begin
-        nonzero[r][data_addr[r]] <= |counted_word[r];
+      row_total[r] <= row_count[r];
+      for (int i = 0; i < 32; i++) begin
+        if (data_place[r][i]) begin
+          nonzero[r][i] <= data_nonzero[r];
+        end
       end
     end
   end
@@ -150,14 +168,14 @@ module ppu_check_scan import ppu_pkg::*; (
   logic [12:0] total;
 
   always_ff @(posedge clk) begin
-    count0 <= row_count[0][6:0];
-    count2 <= row_count[2][6:0];
-    count4 <= row_count[4][6:0];
-    count6 <= row_count[6][6:0];
-    sum01 <= 11'(row_count[0]) + 11'(row_count[1]);
-    sum23 <= 11'(row_count[2]) + 11'(row_count[3]);
-    sum45 <= 11'(row_count[4]) + 11'(row_count[5]);
-    sum67 <= 11'(row_count[6]) + 11'(row_count[7]);
+    count0 <= row_total[0][6:0];
+    count2 <= row_total[2][6:0];
+    count4 <= row_total[4][6:0];
+    count6 <= row_total[6][6:0];
+    sum01 <= 11'(row_total[0]) + 11'(row_total[1]);
+    sum23 <= 11'(row_total[2]) + 11'(row_total[3]);
+    sum45 <= 11'(row_total[4]) + 11'(row_total[5]);
+    sum67 <= 11'(row_total[6]) + 11'(row_total[7]);
     sum0123 <= 12'(sum01) + 12'(sum23);
     sum4567 <= 12'(sum45) + 12'(sum67);
     partial3 <= sum01[6:0] + count2;
@@ -180,13 +198,13 @@ module ppu_check_scan import ppu_pkg::*; (
   logic [SYN_BANKS-1:0] row_decide;
   logic                 list_fits;
 
-  assign decide = count_stage[7];
+  assign decide = count_stage[8];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       row_decide <= '0;
     end else begin
-      row_decide <= {SYN_BANKS{count_stage[6]}};
+      row_decide <= {SYN_BANKS{count_stage[7]}};
     end
   end
 
@@ -250,11 +268,11 @@ module ppu_check_scan import ppu_pkg::*; (
       rest = fifo_word[0] & ~(16'd1 << low_bit);
     end
 
-    assign inflight = 3'(syn_rd_en[r] & list_active) + 3'(wait_valid[r] & list_active) + 3'(data_valid[r] & list_active);
+    assign inflight = 3'(read_list[r]) + 3'(wait_list[r]) + 3'(data_list[r]);
     assign fifo_count = 3'($countones(fifo_valid));
-    assign list_issue[r] = list_active & (|pending) & (fifo_count + inflight < 3'(FIFO_DEPTH));
+    assign list_issue[r] = row_active[r] & (|pending) & (fifo_count + inflight < 3'(FIFO_DEPTH));
     assign list_addr[r] = next_word;
-    assign push = list_active & data_valid[r];
+    assign push = data_list[r];
     assign pop = grant[r] & head_last;
     assign offer[r] = fifo_valid[0];
     assign offer_check[r] = {fifo_addr[0], low_bit};
@@ -334,7 +352,7 @@ module ppu_check_scan import ppu_pkg::*; (
 
     assign row_busy[r] = (|pending) | (inflight != 3'd0) | fifo_valid[0];
 
-    assert property (@(posedge clk) disable iff (reset) !(push && fifo_count == 3'(FIFO_DEPTH) && !pop))
+    assert property (@(posedge clk) disable iff (reset_early) !(push && fifo_count == 3'(FIFO_DEPTH) && !pop))
       else $error("check list buffer of row %0d overflows", r);
   end
 
@@ -401,17 +419,24 @@ module ppu_check_scan import ppu_pkg::*; (
   end
 
   // DONE
+  // The list pass ends one cycle after a cycle in which it was idle. Once idle it stays idle, and the
+  // idle flag is taken only inside the pass, so the first cycle of a pass never ends it.
   always_ff @(posedge clk) begin
     if (reset) begin
       list_active <= 1'b0;
+      row_active <= '0;
+      list_idle <= 1'b0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
+      list_idle <= list_active && !(|row_busy) && !(|emit_valid) && !decide;
       if (decide) begin
         list_active <= list_fits;
+        row_active <= {SYN_BANKS{list_fits}};
         done <= ~list_fits;
-      end else if (list_active && !(|row_busy) && !(|emit_valid)) begin
+      end else if (list_active && list_idle) begin
         list_active <= 1'b0;
+        row_active <= '0;
         done <= 1'b1;
       end
     end

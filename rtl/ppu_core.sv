@@ -2,6 +2,7 @@
 module ppu_core import ppu_pkg::*; (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         reset_early,   // reset as the assertions see it, from the port's fall
 
   input  logic                         sin_valid,
   input  logic                         sin_sos,
@@ -79,6 +80,7 @@ module ppu_core import ppu_pkg::*; (
   ppu_sector_in u_sector_in (
     .clk        (clk),
     .reset      (reset),
+    .reset_early     (reset_early),
     .sin_valid  (sin_valid),
     .sin_sos    (sin_sos),
     .sin_data   (sin_data),
@@ -109,6 +111,7 @@ module ppu_core import ppu_pkg::*; (
   ppu_syndrome_build u_syndrome_build (
     .clk         (clk),
     .reset       (reset),
+    .reset_early      (reset_early),
     .load_start  (accept),
     .beat_valid  (beat_valid),
     .beat_hard   (beat_hard),
@@ -136,6 +139,7 @@ module ppu_core import ppu_pkg::*; (
   ppu_check_scan u_check_scan (
     .clk          (clk),
     .reset        (reset),
+    .reset_early       (reset_early),
     .start        (scan_start),
     .written      (written),
     .syn_rd_en    (scan_rd_en),
@@ -233,6 +237,7 @@ module ppu_core import ppu_pkg::*; (
   ppu_sector_ctrl u_sector_ctrl (
     .clk              (clk),
     .reset            (reset),
+    .reset_early           (reset_early),
     .sos_seen         (sos_seen),
     .accept           (accept),
     .load_open        (load_open),

@@ -44,16 +44,10 @@ module ppu_mbist_ctrl #(
   logic                 check_2;
   logic [ADDR_BITS-1:0] check_addr_2;
   logic [2:0]           check_element_2;
-  logic                 check_3;
-  logic [ADDR_BITS-1:0] check_addr_3;
-  logic [2:0]           check_element_3;
   logic                 finish_1;
   logic                 finish_2;
-  logic                 finish_3;
-  logic [WIDTH-1:0]     captured;
 
   logic [WIDTH-1:0]     difference;
-  logic [WIDTH-1:0]     mismatch;
   logic                 any_mismatch;
   logic [5:0]           lowest;
 
@@ -112,7 +106,7 @@ module ppu_mbist_ctrl #(
       read_cycle <= next_read;
       write_cycle <= next_write;
       test_enable <= TWO_PORT ? next_read : (next_read | next_write);
-      if (finish_3) begin
+      if (finish_2) begin
         busy <= 1'b0;
       end
     end
@@ -123,59 +117,89 @@ module ppu_mbist_ctrl #(
   assign test_fill = element[0];
 
   // COMPARE PIPELINE
-  // The macro registers its read data, so a read issued in cycle A is captured at the end of A+1.
-  // The mismatch vector is registered at the end of A+2 and encoded in A+3.
+  // The macro registers its read data, so a read issued in cycle A gives its data in A+1. It is compared
+  // there straight from the macro pins, and each group's lowest failing bit is registered at the end of
+  // A+1; the groups are chosen and the error latch is set in A+2. The data is not registered first, so
+  // that the compare stands at the pins instead of a wide register that the channel has no room for.
   always_ff @(posedge clk) begin
     if (reset || start) begin
       check_1 <= 1'b0;
       check_2 <= 1'b0;
-      check_3 <= 1'b0;
       finish_1 <= 1'b0;
       finish_2 <= 1'b0;
-      finish_3 <= 1'b0;
     end else begin
       check_1 <= read_cycle;
       check_2 <= check_1;
-      check_3 <= check_2;
       finish_1 <= last_read;
       finish_2 <= finish_1;
-      finish_3 <= finish_2;
     end
   end
 
   always_ff @(posedge clk) begin
     check_addr_1 <= address;
     check_addr_2 <= check_addr_1;
-    check_addr_3 <= check_addr_2;
     check_element_1 <= element;
     check_element_2 <= check_element_1;
-    check_element_3 <= check_element_2;
-    if (check_1) begin
-      captured <= read_data;
-    end
   end
 
   // Reads of elements 2 and 4 expect ones, the others zeros.
-  assign difference = captured ^ {WIDTH{~check_element_2[0]}};
-
-  always_ff @(posedge clk) begin
-    mismatch <= difference;
-  end
+  assign difference = read_data ^ {WIDTH{~check_element_1[0]}};
 
   // LOWEST FAILING BIT
-  // A tree of 2:1 choices keeps the encoder at six levels.
+  // The encoder is split at the mismatch register: each group of eight bits finds its lowest failing bit
+  // before the register (three levels of 2:1 choices), and the groups are chosen after it (three more).
+  localparam int GROUPS = SPAN / 8;
+
+  logic [SPAN-1:0]              difference_wide;
+  logic [GROUPS-1:0]            group_fail;
+  logic [GROUPS-1:0][2:0]       group_lowest;
+  logic [GROUPS-1:0]            mismatch_group;
+  logic [GROUPS-1:0][2:0]       mismatch_lowest;
+
+  assign difference_wide = SPAN'(difference);
+
   always_comb begin
-    logic [SPAN-1:0]      node_valid;
-    logic [SPAN-1:0][5:0] node_index;
-    node_valid = SPAN'(mismatch);
-    node_index = '0;
-    for (int level = 0; level < 6; level++) begin
-      for (int node = 0; node < SPAN / 2; node++) begin
-        if (node < (SPAN >> (level + 1))) begin
-          if (node_valid[2 * node]) begin
-            node_index[node] = node_index[2 * node];
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [7:0]      node_valid;
+      logic [7:0][2:0] node_index;
+      node_valid = difference_wide[8 * g +: 8];
+      node_index = '0;
+      for (int level = 0; level < 3; level++) begin
+        for (int node = 0; node < 4; node++) begin
+          if (node < (8 >> (level + 1))) begin
+            if (node_valid[2 * node]) begin
+              node_index[node] = node_index[2 * node];
+            end else begin
+              node_index[node] = node_index[2 * node + 1] | 3'(1 << level);
+            end
+            node_valid[node] = node_valid[2 * node] | node_valid[2 * node + 1];
+          end
+        end
+      end
+      group_fail[g] = node_valid[0];
+      group_lowest[g] = node_index[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mismatch_group <= group_fail;
+    mismatch_lowest <= group_lowest;
+  end
+
+  always_comb begin
+    logic [GROUPS-1:0]      node_valid;
+    logic [GROUPS-1:0][5:0] node_index;
+    node_valid = mismatch_group;
+    for (int g = 0; g < GROUPS; g++) begin
+      node_index[g] = {3'(g), mismatch_lowest[g]};
+    end
+    for (int level = 0; level < 3; level++) begin
+      for (int node = 0; node < GROUPS / 2; node++) begin
+        if (node < (GROUPS >> (level + 1))) begin
+          if (!node_valid[2 * node]) begin
+            node_index[node] = node_index[2 * node + 1];
           end else begin
-            node_index[node] = node_index[2 * node + 1] | 6'(1 << level);
+            node_index[node] = node_index[2 * node];
           end
           node_valid[node] = node_valid[2 * node] | node_valid[2 * node + 1];
         end
@@ -194,13 +218,13 @@ module ppu_mbist_ctrl #(
       err_element <= '0;
       err_bit <= '0;
     end else begin
-      if (check_3 && any_mismatch && !fail) begin
+      if (check_2 && any_mismatch && !fail) begin
         fail <= 1'b1;
-        err_addr <= 8'(check_addr_3);
-        err_element <= check_element_3;
+        err_addr <= 8'(check_addr_2);
+        err_element <= check_element_2;
         err_bit <= lowest;
       end
-      if (finish_3) begin
+      if (finish_2) begin
         done <= 1'b1;
       end
     end

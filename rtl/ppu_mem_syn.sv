@@ -2,6 +2,7 @@
 module ppu_mem_syn (
   input  logic        clk,
   input  logic        reset,
+  input  logic        reset_early,   // for the assertion only
   input  logic        gate_test,
   input  logic        rd_en,
   input  logic [4:0]  rd_addr,
@@ -68,6 +69,11 @@ module ppu_mem_syn (
   assign write_data = test_select ? {46{test_fill}} : {30'b0, wr_data};
   assign write_mask = test_select ? {46{1'b1}} : {30'b0, wr_mask};
   assign rd_data = read_data[15:0];
+
+  // The macro gives no read data when both ports take one word on one edge.
+  assert property (@(posedge clk) disable iff (reset_early)
+      !(read_enable && write_enable && read_addr == write_addr))
+    else $error("syndrome bank read and write of word %0d on one edge", read_addr);
 
   // CLOCK GATES
   ppu_clock_gate u_read_gate (

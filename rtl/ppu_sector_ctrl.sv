@@ -2,6 +2,7 @@
 module ppu_sector_ctrl import ppu_pkg::*; (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         reset_early,   // for the assertions only
 
   // WEST
   input  logic                         sos_seen,
@@ -417,11 +418,11 @@ module ppu_sector_ctrl import ppu_pkg::*; (
   assign row_wdata = table_wdata[31:0];
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) ~|(in_go & out_en))
+  assert property (@(posedge clk) disable iff (reset_early) ~|(in_go & out_en))
     else $error("load write and output read meet on a reliability bank");
-  assert property (@(posedge clk) disable iff (reset) proc_select |-> ~|{in_go, out_en, build_rd_en, build_wr_en, scan_rd_en, build_col_en})
+  assert property (@(posedge clk) disable iff (reset_early) proc_select |-> ~|{in_go, out_en, build_rd_en, build_wr_en, scan_rd_en, build_col_en})
     else $error("a load, scan or output client is active during processing");
-  assert property (@(posedge clk) disable iff (reset) out_start |-> result_ready)
+  assert property (@(posedge clk) disable iff (reset_early) out_start |-> result_ready)
     else $error("sector output starts before processing has finished");
 
 endmodule

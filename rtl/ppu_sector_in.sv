@@ -2,6 +2,7 @@
 module ppu_sector_in import ppu_pkg::*; (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         reset_early,   // for the assertions only
 
   input  logic                         sin_valid,
   input  logic                         sin_sos,
@@ -139,7 +140,7 @@ module ppu_sector_in import ppu_pkg::*; (
 
   // CHECKS
   for (genvar b = 0; b < REL_BANKS; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (reset) !(hit[b] & buffer_valid[b] & ~write_go[b]))
+    assert property (@(posedge clk) disable iff (reset_early) !(hit[b] & buffer_valid[b] & ~write_go[b]))
       else $error("write buffer of bank %0d overrun", b);
   end
 

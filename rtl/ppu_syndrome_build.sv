@@ -2,6 +2,7 @@
 module ppu_syndrome_build import ppu_pkg::*; (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         reset_early,   // for the assertions only
 
   input  logic                         load_start,
   input  logic                         beat_valid,
@@ -370,7 +371,7 @@ module ppu_syndrome_build import ppu_pkg::*; (
       end
     end
 
-    assert property (@(posedge clk) disable iff (reset) 3'(push_count) <= free_count)
+    assert property (@(posedge clk) disable iff (reset_early) 3'(push_count) <= free_count)
       else $error("syndrome queue of row %0d overflows", r);
 
     // READ
@@ -389,11 +390,21 @@ module ppu_syndrome_build import ppu_pkg::*; (
       end
     end
 
+    // A read of the word that the merge writes on the same edge is not sent to the macro, which gives
+    // no read data then. The merge forwards that write's data in its place (last_data below), so the
+    // pipeline goes on as if the read had been made.
+    logic read_issue;
+    logic read_collide;
+
+    assign read_collide = merge_valid && pop_addr == merge_addr;
+
     always_ff @(posedge clk) begin
       if (reset) begin
+        read_issue <= 1'b0;
         syn_rd_en[r] <= 1'b0;
       end else begin
-        syn_rd_en[r] <= |queue_valid;
+        read_issue <= |queue_valid;
+        syn_rd_en[r] <= |queue_valid & ~read_collide;
       end
     end
 
@@ -429,7 +440,7 @@ module ppu_syndrome_build import ppu_pkg::*; (
         late_valid <= 1'b0;
         last_valid <= 1'b0;
       end else begin
-        wait_valid <= syn_rd_en[r];
+        wait_valid <= read_issue;
         merge_valid <= wait_valid;
         late_valid <= syn_wr_en[r];
         last_valid <= late_valid;
@@ -487,15 +498,15 @@ module ppu_syndrome_build import ppu_pkg::*; (
     end
 
     assign syn_wr_mask[r] = '1;
-    assign row_idle[r] = ~|queue_valid & ~syn_rd_en[r] & ~wait_valid & ~merge_valid & ~syn_wr_en[r];
+    assign row_idle[r] = ~|queue_valid & ~read_issue & ~wait_valid & ~merge_valid & ~syn_wr_en[r];
   end
 
   assign idle = ~beat_valid & ~|delay_valid & ~place_valid & ~sweep_valid & (&row_idle);
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) span_valid |-> cur_valid)
+  assert property (@(posedge clk) disable iff (reset_early) span_valid |-> cur_valid)
     else $error("beat reached the syndrome sweep before its column word");
-  assert property (@(posedge clk) disable iff (reset) (span_valid & column_cross) |-> next_valid)
+  assert property (@(posedge clk) disable iff (reset_early) (span_valid & column_cross) |-> next_valid)
     else $error("column boundary reached before the next column word");
 
 endmodule

@@ -69,6 +69,7 @@ module ppu_top import ppu_pkg::*; (
 
   // RESETS
   logic core_reset;
+  logic core_reset_early;
   logic axi_reset;
 
   ppu_reset_sync u_core_reset_sync (
@@ -76,7 +77,8 @@ module ppu_top import ppu_pkg::*; (
     .reset_n_in    (rst_n),
     .scan_mode     (scan_mode),
     .hold_released (reset_held_released),
-    .reset         (core_reset)
+    .reset         (core_reset),
+    .reset_early   (core_reset_early)
   );
 
   ppu_reset_sync u_axi_reset_sync (
@@ -84,7 +86,8 @@ module ppu_top import ppu_pkg::*; (
     .reset_n_in    (axi_aresetn),
     .scan_mode     (scan_mode),
     .hold_released (reset_held_released),
-    .reset         (axi_reset)
+    .reset         (axi_reset),
+    .reset_early   ()
   );
 
   // CORE SIGNALS
@@ -153,6 +156,7 @@ module ppu_top import ppu_pkg::*; (
   ppu_core u_core (
     .clk              (clk),
     .reset            (core_reset),
+    .reset_early      (core_reset_early),
     .sin_valid        (sin_valid),
     .sin_sos          (sin_sos),
     .sin_data         (sin_data),
@@ -236,6 +240,7 @@ module ppu_top import ppu_pkg::*; (
     ppu_mem_syn u_mem_syn (
       .clk              (clk),
       .reset            (core_reset),
+      .reset_early      (core_reset_early),
       .gate_test        (gate_test),
       .rd_en            (syn_rd_en[r]),
       .rd_addr          (syn_rd_addr[r]),
