@@ -94,9 +94,13 @@ build/flow/5_cts.odb: $(call stamps,build/flow/4_place.odb flow/cts.tcl flow/rep
 
 route: build/flow/final.odb build/flow/route.png
 
-build/flow/final.odb: $(call stamps,build/flow/5_cts.odb flow/route.tcl flow/report_stage.tcl $(FLOW_HOOKS) $(FLOW_COMMON) $(FLOW_SDC)) $(STAMPS)/tools.sha
-	$(call run_stage,flow/route.tcl,6_route)
-	@grep -h -E '^(Global route|Detailed route|Stage route):' $(LOGS)/6_route.log
+build/flow/6_1_global_route.odb: $(call stamps,build/flow/5_cts.odb flow/global_route.tcl flow/report_stage.tcl $(FLOW_HOOKS) $(FLOW_COMMON) $(FLOW_SDC)) $(STAMPS)/tools.sha
+	$(call run_stage,flow/global_route.tcl,6_1_global_route)
+	@grep -h -E '^(Repair round|Global route|Stage global_route):' $(LOGS)/6_1_global_route.log
+
+build/flow/final.odb: $(call stamps,build/flow/6_1_global_route.odb flow/detail_route.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)) $(STAMPS)/tools.sha
+	$(call run_stage,flow/detail_route.tcl,6_2_detail_route)
+	@grep -h -E '^(Detailed route|Stage route):' $(LOGS)/6_2_detail_route.log
 
 build/flow/route.png: $(call stamps,build/flow/final.odb flow/picture.tcl)
 	STAGE=final PICTURE_OUT=$@ $(PICTURE) flow/picture.tcl > $(LOGS)/route_picture.log 2>&1 || (tail -20 $(LOGS)/route_picture.log; exit 1)
@@ -146,3 +150,6 @@ clean:
 
 # EQUIVALENCE
 include tools/equiv.mk
+
+# NETLIST SIMULATION
+include scripts/netlist_sim.mk

@@ -52,5 +52,5 @@ set route_time_limit 2400           ;# s
 set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # SCAN
-set scan_exclude {u_tap.* *reset_sync.*}   ;# instance names kept out of the chains
+set scan_exclude {u_tap.* *reset_sync.first_stage* *reset_sync.second_stage*}   ;# instance names kept out of the chains: the TAP and the asynchronous synchronizer stages
 set scan_unclocked_by tap_tck               ;# flops on this clock port are the TAP's

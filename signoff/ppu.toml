@@ -3,9 +3,12 @@ design = "design.json"
 # axi_clk is clk divided by two in the SoC, with the same origin.
 related_clocks = [["clk", "axi_clk"]]
 
+[vars]
+layout = "build/flow/final"        # -D layout=build/flow/6_1_global_route for a check on an earlier stage
+
 [files]
 synth = "build/synth/ppu_top.v"
-def = "build/flow/final.def"
+def = "$layout.def"
 gds = "build/flow/final.gds"
 
 # MODES
@@ -57,3 +60,19 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after the floorplan"
+
+# SCAN LOCKUPS
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from clk flops to axi_clk flops"
+
+# POWER
+# Feed points at the bumps: 50 um pitch from 25 um (flow/settings.tcl), VDD and VSS in alternate columns
+# over the M9 straps of flow/pdn.tcl. The die is 247.5 x 155.5 um.
+[power]
+sources.VDD = [["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0],
+               ["M9", 125.0, 25.0], ["M9", 125.0, 75.0], ["M9", 125.0, 125.0],
+               ["M9", 225.0, 25.0], ["M9", 225.0, 75.0], ["M9", 225.0, 125.0]]
+sources.VSS = [["M9", 75.0, 25.0], ["M9", 75.0, 75.0], ["M9", 75.0, 125.0],
+               ["M9", 175.0, 25.0], ["M9", 175.0, 75.0], ["M9", 175.0, 125.0]]
