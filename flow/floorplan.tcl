@@ -115,7 +115,10 @@ set spare_width [expr {$core_width - $field_width - $table_width}]
 if {$spare_width < 10.0} {
     error [format "core too narrow for the bank field: %.1f um left for the west and east logic" $spare_width]
 }
-set west_width [expr {0.6 * $spare_width}]
+# The spare width all goes west. A strip east of the bank field (R11: 19 um) was a dead end behind the
+# east pair, and the placer filled it with that pair's wrapper logic, whose wires then crossed the banks.
+# The field stops 0.3 um short of the core edge, which covers the snap of the macros to the tracks.
+set west_width [expr {$spare_width - 0.3}]
 set field_left [expr {$core_left + $west_width + $table_width}]
 
 set lower_y $core_bottom
@@ -330,8 +333,14 @@ foreach bterm [$block getBTerms] {
         dict lappend ports_on $side $name
     }
 }
+# The bank field reaches the east edge, so the east ports stay within the middle band.
 dict for {side names} $ports_on {
-    set_io_pin_constraint -pin_names $names -region "[dict get $edge_of $side]:*"
+    if {$side eq "east"} {
+        set_io_pin_constraint -pin_names $names \
+            -region [format "right:%.3f-%.3f" [expr {$band_bottom + 1}] [expr {$band_top - 1}]]
+    } else {
+        set_io_pin_constraint -pin_names $names -region "[dict get $edge_of $side]:*"
+    }
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
 
