@@ -128,19 +128,23 @@ from the design review (Design review).
      - Interface, North edge, Register map, Tables, Table access rules.
      - R2
    * - ``+test=reset_traffic``
-     - ``rst_n`` at 8 cycles during a load, during processing and during an
+     - ``rst_n`` at 10 cycles during a load, during processing and during an
        output, each followed by a sector whose ``sin_sos`` comes in the first
-       cycle after the reset ends (the third rising edge that samples ``rst_n``
-       high, once the synchronizer has released), with a ``sin_sos`` during the
-       reset. ``axi_aresetn`` at
-       8 cycles with a read and a write under way while a sector is in flight,
-       then a read in the first cycle after it, and the staging register
-       cleared by it.
+       cycle after the reset ends (the fifth rising edge that samples ``rst_n``
+       high), with a ``sin_sos`` on the fourth, which must be ignored. Output
+       beats must go on for the two edges after the fall and stop from the
+       third. ``axi_aresetn`` at 10 cycles with a read and a write under way
+       while a sector is in flight, with no response and no ready from the
+       third ``axi_clk`` edge of the reset, then a read in the first cycle
+       after it, and the staging register cleared by it.
      - Interface, Clocks and resets.
      - R4
    * - ``+test=reset_access``
-     - ``rst_n`` asserted in each cycle of one AXI row write and of one row
-       read, ``tap_trst_n`` at 2 cycles during a memory test followed by an
+     - ``rst_n`` falling in every ``clk`` cycle from two before to one after
+       an AXI row write, a column high-half write and a row read, so in both
+       phases of ``clk`` against ``axi_clk``. Each access must end with OKAY
+       (the word is written) or SLVERR (the word is unchanged), and once a
+       later fall gives OKAY no later one may give SLVERR, ``tap_trst_n`` at 2 cycles during a memory test followed by an
        IDCODE scan in its first cycle, ``rst_n`` while idle with the clock
        gates closed followed by a sector, and all three resets together at their
        minimum lengths, each followed by an access in its first cycle.
@@ -229,11 +233,20 @@ Notes
   whether the register counts at once or with the other statistics.
 * The 5,500 cycle budget is checked only with 8 lanes, the size it is given
   for. The deadline at cycle 8,960 is checked for every size.
-* All runs together take about 16 s in Verilator on the project machine,
+* All runs together take about 29 s in Verilator on the project machine,
   against the 40 s allowed.
-* A ``sin_sos`` in the first two cycles after ``rst_n`` rises, while the
-  synchronizer still holds the core in reset, is not sent by any run, so the
-  rule that it is ignored is not tested.
+* A ``sin_sos`` on the fourth rising edge that samples ``rst_n`` high, while
+  the retimed reset still holds the core, is sent and must be ignored. Earlier
+  edges of the reset are not probed one by one.
+* ``STATUS.CORE_READY`` is read 6 or more cycles into a reset and in a window
+  around its end; the edge on which it first reads 0 is not fixed by the
+  specification and not checked.
+* The reset model of the bench covers pulses of 3 edges or more, which is
+  all that it sends.
+* The syndrome register file model returns unknown data when a read and a
+  write take one word on one edge, and ``ppu_mem_syn`` asserts that this never
+  happens once the core has been reset. With the crossbar's hold and the
+  builder's skipped read removed, every run stops on that assertion.
 * With the cluster and chain sectors, a mutant run with 4 lanes caught 26 of 30
   mutants over all modules (26 needed) and 16 of 20 in control logic (14
   needed). The survivors sit in read merging, the ranker's reset lane, the flip
