@@ -2,7 +2,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth views floorplan place cts route congestion gds check test ci-flow clean FORCE
+.PHONY: all synth views floorplan place cts route congestion gds handoff check test ci-flow signoff clean FORCE
 all: gds
 
 # CONTENT STAMPS
@@ -124,6 +124,24 @@ build/flow/reports/place_%.rpt: $(call stamps,build/flow/4_place.odb flow/report
 build/flow/place.png: $(call stamps,build/flow/4_place.odb flow/picture.tcl)
 	STAGE=4_place PICTURE_OUT=$@ $(PICTURE) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
 
+# HAND-OFF VIEWS
+# One session a corner for the timing models and parasitics; the first also writes the abstract, the
+# netlist and the constraints of every mode.
+HANDOFF := build/handoff
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ppu_top_$(corner).lib)
+
+handoff: $(HANDOFF_LIBS) $(HANDOFF)/ppu_top.gds
+
+$(HANDOFF)/ppu_top_%.lib: $(call stamps,build/flow/final.odb flow/handoff.tcl $(FLOW_SDC) constraints/ppu_func.sdc) $(VIEWS) $(STAMPS)/tools.sha
+	@mkdir -p $(HANDOFF) $(LOGS)
+	CORNER=$* $(PNR) flow/handoff.tcl > $(LOGS)/handoff_$*.log 2>&1 || (tail -20 $(LOGS)/handoff_$*.log; exit 1)
+	@tail -1 $(LOGS)/handoff_$*.log
+
+$(HANDOFF)/ppu_top.gds: build/flow/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
 # CHECKS
 check: build/flow/4_place.odb build/flow/reports/place_func.rpt build/flow/reports/place_mbist.rpt
 	python3 scripts/check_floorplan.py build/flow/4_place.def --settings flow/settings.tcl --chains build/flow/chains.txt
@@ -153,3 +171,6 @@ include tools/equiv.mk
 
 # NETLIST SIMULATION
 include scripts/netlist_sim.mk
+
+# POWER CHECKS
+include scripts/power_checks.mk

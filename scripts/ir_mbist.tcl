@@ -1,0 +1,204 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/settings.tcl
+set_thread_count $::env(THREADS)
+set work $::env(POWER_DIR)
+set views $::env(POWER_VIEWS)
+set supply $::env(POWER_SUPPLY)
+
+# LIBRARIES
+# SS cells only, and the run-time macro views whose clock energy gives the sheet's power.
+set sram_masters {fakeram_256x64 fakeregfile_32x46 fakeram7_128x64 fakeram7_256x32}
+foreach vt {LVT RVT SLVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach master $sram_masters {
+    read_liberty $views/$master.lib
+}
+
+# LAYOUT
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $sram_masters {
+    read_lef $platform/lef/$master.lef
+}
+read_db $::env(POWER_DB)
+read_sdc constraints/ppu_mbist.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# The platform leaves M8 and M9 without resistance, and the grid analysis stops on them. These are the
+# values of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# BUMPS
+# Columns alternate VDD and VSS from the first, and every column must stand over an M9 strap of its own net.
+# Each bump feeds its strap over a small square, which keeps the feed conservative.
+set bump_size 2.0
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+
+set straps {VDD {} VSS {}}
+foreach net_name {VDD VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+            dict lappend straps $net_name [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+        }
+    }
+}
+
+set sources [dict create VDD [open $work/bumps_VDD.loc w] VSS [open $work/bumps_VSS.loc w]]
+set volts [dict create VDD $supply VSS 0]
+set column 0
+set bumps 0
+for {set x $bump_offset} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+    set net_name [expr {$column % 2 ? "VSS" : "VDD"}]
+    set covered 0
+    foreach strap [dict get $straps $net_name] {
+        if {[lindex $strap 0] <= $x && $x <= [lindex $strap 1]} { set covered 1 }
+    }
+    if {!$covered} {
+        error "bump column at x = $x um has no M9 strap of $net_name under it"
+    }
+    for {set y $bump_offset} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+        puts [dict get $sources $net_name] "$x, $y, $bump_size, [dict get $volts $net_name]"
+        incr bumps
+    }
+    incr column
+}
+dict for {net_name channel} $sources { close $channel }
+puts "Bumps: $bumps over $column columns, pitch $bump_pitch um, first at $bump_offset um"
+
+# CLOCK PORTS
+# Their activity comes from the clocks of the mode, never from the dump.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+
+# GROUPS
+set group 1
+while {[file exists $work/group$group.tsv]} {
+    set signals [dict create]
+    set table [open $work/group$group.tsv]
+    while {[gets $table line] >= 0} {
+        lassign [split $line \t] kind name rate
+        dict set signals $kind $name $rate
+    }
+    close $table
+
+    # Registers take the toggle rate of their RTL signal. Those with no counterpart in the dump (scan
+    # lockup latches, registers that synthesis renamed) take the mean rate of the matched registers of
+    # their own module instance, else the mean of all.
+    set register_rates [dict get $signals signal]
+    set matched {}
+    set unmatched {}
+    set scope_sums [dict create]
+    set sum 0.0
+    foreach inst [all_registers -cells] {
+        if {[get_property $inst ref_name] in $sram_masters} continue
+        set outputs [get_pins -of_objects $inst -filter "direction == output"]
+        if {[llength $outputs] == 0} continue
+        regsub {\$_.*$} [string map {\\ {}} [get_full_name $inst]] {} key
+        set scope [join [lrange [split $key .] 0 end-1] .]
+        if {[dict exists $register_rates $key]} {
+            set rate [dict get $register_rates $key]
+            lappend matched [list $outputs $rate]
+            set sum [expr {$sum + $rate}]
+            dict update scope_sums $scope entry {
+                if {![info exists entry]} { set entry {0.0 0} }
+                set entry [list [expr {[lindex $entry 0] + $rate}] [expr {[lindex $entry 1] + 1}]]
+            }
+        } else {
+            lappend unmatched [list $outputs $scope]
+        }
+    }
+    if {[llength $matched] == 0} {
+        error "group $group: no register of the layout has a signal in the dump"
+    }
+    set mean [expr {$sum / [llength $matched]}]
+    foreach entry $matched {
+        set_power_activity -pins [lindex $entry 0] -activity [lindex $entry 1] -clock clk
+    }
+    set left [open $work/unmatched_group$group.txt w]
+    foreach entry $unmatched {
+        lassign $entry outputs scope
+        set rate $mean
+        if {[dict exists $scope_sums $scope]} {
+            lassign [dict get $scope_sums $scope] scope_sum scope_count
+            set rate [expr {$scope_sum / $scope_count}]
+        }
+        set_power_activity -pins $outputs -activity $rate -clock clk
+        puts $left "[get_full_name [lindex $outputs 0]] $rate"
+    }
+    close $left
+
+    set port_rates [dict get $signals port]
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in $clock_ports} continue
+        if {![dict exists $port_rates $name]} {
+            error "group $group: input $name is not in the dump"
+        }
+        set_power_activity -input_ports $port -activity [dict get $port_rates $name] -clock clk
+    }
+
+    dict for {name rate} [dict get $signals pin] {
+        set_power_activity -pins [get_pins $name] -activity $rate -clock clk
+    }
+
+    # A macro clock pin and the gate output that drives it are set alike, so the gated net and the pin agree.
+    dict for {name rate} [dict get $signals clock] {
+        set pin [get_pins $name]
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set_power_activity -pins [concat $pin $driver] -activity $rate -duty 0.5 -clock clk
+    }
+
+    # POWER
+    set total 0.0
+    set macro 0.0
+    foreach inst [get_cells *] {
+        set watts [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
+        set total [expr {$total + $watts}]
+        if {[get_property $inst ref_name] in $sram_masters} {
+            set macro [expr {$macro + $watts}]
+        }
+    }
+    set summary [open $work/power_group$group.tsv w]
+    puts $summary "total\t$total"
+    puts $summary "macro\t$macro"
+    puts $summary "logic\t[expr {$total - $macro}]"
+    puts $summary "activity_matched\t[llength $matched]"
+    puts $summary "activity_guessed\t[llength $unmatched]"
+    puts $summary "register_mean_activity\t$mean"
+    close $summary
+    puts [format "Group %d: %.2f mW, macros %.2f mW, %d registers from the dump, %d at a mean rate" \
+              $group [expr {$total * 1e3}] [expr {$macro * 1e3}] [llength $matched] [llength $unmatched]]
+
+    # IR DROP
+    foreach net_name {VDD VSS} {
+        set voltages $work/voltage_group${group}_$net_name.csv
+        file delete $voltages
+        analyze_power_grid -net $net_name -vsrc $work/bumps_$net_name.loc -voltage_file $voltages
+    }
+    incr group
+}
+
+if {$group == 1} {
+    error "no activity table in $work"
+}
+set done [open $work/grid.done w]
+puts $done [expr {$group - 1}]
+close $done

@@ -1,0 +1,49 @@
+include tools/power.mk
+
+# POWER CHECKS
+# The memory test IR drop and the macro power check read dumps of the RTL bench, made here with the
+# bench's own period. The kit's cell models cover the clock gate cells that the RTL instantiates.
+.PHONY: ir-mbist macro-power check-vt
+
+POWER_OUT := build/power
+POWER_DB ?= build/flow/final.odb
+SIGNOFF_POWER_TSV ?= build/signoff/ppu/power/instances.tsv
+VT_DEF ?= build/flow/final.def
+POWER_TIMEOUT := timeout 1800
+
+# Supply in V at SS, and the limit in percent of it at 1.25 times the measured power.
+POWER_SUPPLY := 0.63
+POWER_SCALE := 1.25
+POWER_IR_LIMIT_PCT := 3.0
+
+POWER_BENCH_FILES := $(shell cat rtl/files.f) $(wildcard rtl/models/*.v) tb/ppu_tb.sv
+POWER_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+POWER_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# A dump counts only if the run ends in BENCH PASS.
+$(POWER_OUT)/bench/%.vcd: $(POWER_BENCH_FILES)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(POWER_BENCH_FILES) > $(@D)/$*.f
+	$(POWER_TIMEOUT) $(call SIM_DUMP,$(@D)/$*.f,$(POWER_CELL_MODELS),ppu_tb,$@,+test=$* +period_ns=$(POWER_PERIOD_NS)) \
+	    > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; rm -f $@; exit 1)
+	@tail -1 $(@D)/$*.log | grep -qx 'BENCH PASS' || (tail -20 $(@D)/$*.log; rm -f $@; exit 1)
+
+.PRECIOUS: $(POWER_OUT)/bench/%.vcd
+
+ir-mbist: $(POWER_OUT)/bench/mbist.vcd views
+	@test -f $(POWER_DB) || (echo "ir-mbist: no layout $(POWER_DB)"; exit 1)
+	rm -rf $(POWER_OUT)/ir
+	$(POWER_TIMEOUT) python3 scripts/ir_mbist.py activity --vcd $< --views build/views --out $(POWER_OUT)/ir
+	POWER_DIR=$(POWER_OUT)/ir POWER_VIEWS=build/views POWER_SUPPLY=$(POWER_SUPPLY) POWER_DB=$(POWER_DB) \
+	    $(POWER_TIMEOUT) $(PNR) scripts/ir_mbist.tcl > $(POWER_OUT)/ir/grid.log 2>&1 \
+	    || (tail -20 $(POWER_OUT)/ir/grid.log; exit 1)
+	@grep -h -E '^(Bumps|Group)' $(POWER_OUT)/ir/grid.log
+	python3 scripts/ir_mbist.py judge --dir $(POWER_OUT)/ir --supply $(POWER_SUPPLY) --scale $(POWER_SCALE) \
+	    --limit $(POWER_IR_LIMIT_PCT) > $(POWER_OUT)/ir/verdict.txt; status=$$?; cat $(POWER_OUT)/ir/verdict.txt; exit $$status
+
+macro-power: $(POWER_OUT)/bench/workload.vcd views
+	$(POWER_TIMEOUT) python3 scripts/macro_power.py --tsv $(SIGNOFF_POWER_TSV) --vcd $< \
+	    --log $(POWER_OUT)/bench/workload.log --views build/views
+
+check-vt:
+	python3 scripts/check_vt.py $(VT_DEF) --settings flow/settings.tcl
