@@ -76,3 +76,51 @@ sources.VDD = [["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0],
                ["M9", 225.0, 25.0], ["M9", 225.0, 75.0], ["M9", 225.0, 125.0]]
 sources.VSS = [["M9", 75.0, 25.0], ["M9", 75.0, 75.0], ["M9", 75.0, 125.0],
                ["M9", 175.0, 25.0], ["M9", 175.0, 75.0], ["M9", 175.0, 125.0]]
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "AXI4-Lite byte address bits below the 32-bit word, ignored by the register map"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_seq.done", "u_tap.mbist_ctrl[0]"]
+gated_by = ["scan_mbist_en"]
+reason = "memory test start from the TAP into clk (u_mbist_start_sync, gated ahead of it by scan_mbist_en) and done back into tap_tck (u_mbist_done_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_rel[*].u_mem_rel.u_mbist.err_addr", "g_rel[*].u_mem_rel.u_mbist.err_bit", "g_rel[*].u_mem_rel.u_mbist.err_element", "g_rel[*].u_mem_rel.u_mbist.fail",
+        "g_syn[*].u_mem_syn.u_mbist.err_addr", "g_syn[*].u_mem_syn.u_mbist.err_bit", "g_syn[*].u_mem_syn.u_mbist.err_element", "g_syn[*].u_mem_syn.u_mbist.fail",
+        "u_mem_col.u_mbist.err_addr", "u_mem_col.u_mbist.err_bit", "u_mem_col.u_mbist.err_element", "u_mem_col.u_mbist.fail",
+        "u_mem_row.u_mbist.err_addr", "u_mem_row.u_mbist.err_bit", "u_mem_row.u_mbist.err_element", "u_mem_row.u_mbist.fail",
+        "u_mem_log.u_mbist.err_addr", "u_mem_log.u_mbist.err_bit", "u_mem_log.u_mbist.err_element", "u_mem_log.u_mbist.fail",
+        "u_mbist_seq.pass"]
+to = ["u_tap.dr_shift"]
+reason = "memory test results held still from done until the next start, read into MBIST_STATUS only once the synchronized done is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func", "mbist"]
+reason = "core and AXI resets, each into its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["tap_trst_n"]
+to = ["u_mbist_done_sync.first_stage", "u_mbist_done_sync.sync_out"]
+modes = ["func", "mbist"]
+reason = "the TAP reset clears the done synchronizer of the tap_tck domain"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+modes = ["func", "mbist"]
+reason = "IEEE 1149.1 TRST: asynchronous clear of the TAP controller and its registers, released while tap_tck is stopped or TMS is high"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_aresetn", "tap_trst_n", "u_tap.scan_cfg_reg"]
+modes = ["capture"]
+reason = "in capture the tester drives the resets directly through the scan bypass of the synchronizers, and SCAN_CFG is set through the TAP before capture and held"
