@@ -7,3 +7,18 @@
 proc flow_routability {report} {
     return [check_routability -report_file $report]
 }
+
+# TRIALS
+# laypnr's trials take a step back with its wiring and parasitics: flow_trial_begin opens one, and
+# flow_trial_end keeps it (1) or undoes it (0).
+proc flow_trial_begin {} {
+    begin_trial
+}
+
+proc flow_trial_end {keep} {
+    if {$keep} {
+        end_trial -keep
+    } else {
+        end_trial -undo
+    }
+}
