@@ -98,6 +98,8 @@ build/flow/6_1_global_route.odb: $(call stamps,build/flow/5_cts.odb flow/global_
 	$(call run_stage,flow/global_route.tcl,6_1_global_route)
 	@grep -h -E '^(Repair round|Global route|Stage global_route):' $(LOGS)/6_1_global_route.log
 
+# The detailed route runs on eight threads, the other stages on the pinned count of the tool include.
+build/flow/final.odb: private THREADS := 8
 build/flow/final.odb: $(call stamps,build/flow/6_1_global_route.odb flow/detail_route.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)) $(STAMPS)/tools.sha
 	$(call run_stage,flow/detail_route.tcl,6_2_detail_route)
 	@grep -h -E '^(Detailed route|Stage route):' $(LOGS)/6_2_detail_route.log

@@ -53,9 +53,9 @@ set root_net [[$block findBTerm axi_clk] getNet]
 set gap [expr {$clk_mean - [mean_clock_arrival axi_clk ss]}]
 puts [format "Clock insertion before the root delay: clk %.1f ps, axi_clk %.1f ps at SS" $clk_mean [expr {$clk_mean - $gap}]]
 set delays 0
-while {$gap > $axi_root_gap && $delays < 40} {
+while {$gap > $axi_root_aim && $delays < 40} {
     set cell $axi_root_buffer
-    if {$gap < 2 * $axi_root_gap} {
+    if {$gap < 2 * $axi_root_aim} {
         set cell $axi_root_fine_buffer
     }
     set port_box [[$block findBTerm axi_clk] getBBox]

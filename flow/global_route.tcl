@@ -16,24 +16,37 @@ estimate_parasitics -global_routing
 # REPAIR ON THE GLOBAL ROUTES
 # Repairs go inside an incremental route, so that only the nets they touch are routed again. The first
 # route still overflows where the band meets the bank channels, and clearing that overflow detours some
-# repaired nets, so repair and reroute are repeated for a fixed number of rounds.
+# repaired nets, so a round of repair and reroute can lose slack (R12: -20.5, -28.4, then -56.3 ps).
+# Each round is a trial of the tool hooks, kept only if it gains.
+if {![info exists ::env(FLOW_HOOKS)]} {
+    error "FLOW_HOOKS is not set: no trials and no routability check"
+}
+source $::env(FLOW_HOOKS)
 set repair_rounds 3
+set best_slack [expr {1e12 * [sta::worst_slack_cmd max]}]
+puts [format "First global route: setup WNS %.1f ps" $best_slack]
 for {set round 1} {$round <= $repair_rounds} {incr round} {
+    flow_trial_begin
     global_route -start_incremental -allow_congestion
     repair_timing -setup -setup_margin 0
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
-    puts [format "Repair round %d: setup WNS %.1f ps" $round [expr {1e12 * [sta::worst_slack_cmd max]}]]
+    set slack [expr {1e12 * [sta::worst_slack_cmd max]}]
+    if {$slack > $best_slack} {
+        flow_trial_end 1
+        puts [format "Repair round %d: setup WNS %.1f ps, kept" $round $slack]
+        set best_slack $slack
+    } else {
+        flow_trial_end 0
+        puts [format "Repair round %d: setup WNS %.1f ps, taken back" $round $slack]
+        break
+    }
 }
 
 # The routability check of the tool hooks routes a copy without timing and lists each crowded place in
-# its report. Without the hooks the stage stops.
-if {![info exists ::env(FLOW_HOOKS)]} {
-    error "FLOW_HOOKS is not set: no routability check"
-}
-source $::env(FLOW_HOOKS)
+# its report.
 set routable [flow_routability $reports/route_congestion.rpt]
 set overflow 0
 if {!$routable} {

@@ -40,6 +40,7 @@ set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_max_skew 30.0               ;# ps
 set cts_cluster_size 24
 set axi_root_gap 20.0               ;# ps, largest mean insertion of clk over axi_clk at SS
+set axi_root_aim 10.0               ;# ps, gap that the root delay aims at, since repair after it moves the means
 set axi_root_buffer BUFx2_ASAP7_75t_L
 set axi_root_fine_buffer BUFx2_ASAP7_75t_SL
 set macro_pins_after_tree 0         ;# 1 holds the SRAM clock pins back from the tree builder
@@ -48,7 +49,7 @@ set hold_margin 10.0                ;# ps, at FF
 
 # ROUTE
 set route_setup_limit 36.0          ;# ps, worst setup miss that still goes on to detailed routing
-set route_time_limit 2400           ;# s
+set route_time_limit 5400           ;# s
 set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # SCAN
