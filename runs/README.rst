@@ -16,6 +16,9 @@ R05   c9338d8*     clock     101,925          -5.6      -0.009     +10.0     -- 
 R06   c9338d8*     gl. route 104,290          -122.6    -2.85      +9.7      17,564     --    37,600 core
 R08   c9338d8      gl. route 104,891          -211.1    -10.08     +2.2      26,263     --    37,570 core
 R09   a904820      gl. route 104,140          -140.7    -2.74      +10.0     0          --    37,570 core
+R10   e9cf5ed*     gl. route 105,704          -280.0    -6.21      +10.1     0          --    37,630 core
+R11   e9cf5ed      gl. route 102,334          -159.8    --         +10.2     0          --    36,690 core
+R12   e9cf5ed      gl. route 100,945          -56.3     -0.82      --        0          --    36,690 core
 ===== ============ ========= ================ ========= ========== ========= ========== ===== ============
 
 Records: ``r01_lanes.rst``, ``r02_first_place.rst``, ``r03_place_repair.rst``,
@@ -26,6 +29,9 @@ R08 (``r08_committed_rtl.rst``) repeats R04 to R06 on the committed RTL: placeme
 +8.5 ps, tree +2.3 ps with hold +9.5 ps, then global route as above.
 R09 (``r09_flip_log_east.rst``) moves the flip log to the east edge and makes
 placement routability-driven: global route without overflow, setup -140.7 ps.
+R10 to R12 (``r10_r12_global_route.rst``) bring in the RTL path fixes and move
+the bank field flush with the east edge: -280.0, -159.8 and -56.3 ps. R10 ran
+on ``e9cf5ed`` before its memory test change (``*``).
 
 ``c9338d8*`` is that commit with an earlier state of ``rtl/ppu_walk_lane.sv``,
 as R04 says.
