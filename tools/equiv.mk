@@ -1,8 +1,8 @@
 # EQUIVALENCE
 # The last netlist of the flow and the stage target that writes it. Both move together when the flow gains
 # a stage. EQUIV_STAGE stays empty for a netlist with a rule of its own, such as build/synth/ppu_top.v.
-EQUIV_NETLIST ?= build/flow/4_place.v
-EQUIV_STAGE ?= build/flow/4_place.odb
+EQUIV_NETLIST ?= build/flow/final.v
+EQUIV_STAGE ?= build/flow/final.odb
 EQUIV_DIR ?= build/equiv
 
 # Stages of synthesize -stages, which guide the search.
