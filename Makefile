@@ -99,10 +99,14 @@ build/flow/6_1_global_route.odb: $(call stamps,build/flow/5_cts.odb flow/global_
 	@grep -h -E '^(Repair round|Global route|Stage global_route):' $(LOGS)/6_1_global_route.log
 
 # The detailed route runs on eight threads, the other stages on the pinned count of the tool include.
-build/flow/final.odb: private THREADS := 8
-build/flow/final.odb: $(call stamps,build/flow/6_1_global_route.odb flow/detail_route.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)) $(STAMPS)/tools.sha
+build/flow/6_2_detail_route.odb: private THREADS := 8
+build/flow/6_2_detail_route.odb: $(call stamps,build/flow/6_1_global_route.odb flow/detail_route.tcl $(FLOW_COMMON) $(FLOW_SDC)) $(STAMPS)/tools.sha
 	$(call run_stage,flow/detail_route.tcl,6_2_detail_route)
-	@grep -h -E '^(Detailed route|Stage route):' $(LOGS)/6_2_detail_route.log
+	@grep -h -E '^Detailed route:' $(LOGS)/6_2_detail_route.log
+
+build/flow/final.odb: $(call stamps,build/flow/6_2_detail_route.odb flow/finish.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)) $(STAMPS)/tools.sha
+	$(call run_stage,flow/finish.tcl,6_3_finish)
+	@grep -h -E '^(Detailed route|Stage route):' $(LOGS)/6_3_finish.log
 
 build/flow/route.png: $(call stamps,build/flow/final.odb flow/picture.tcl)
 	STAGE=final PICTURE_OUT=$@ $(PICTURE) flow/picture.tcl > $(LOGS)/route_picture.log 2>&1 || (tail -20 $(LOGS)/route_picture.log; exit 1)
@@ -160,10 +164,32 @@ test: views
 	signoff run signoff/ppu.toml --only lock,design,bench,mutants -j 4 --out build/signoff/function
 
 # CI FLOW
-# The flow at full size as far as it reaches. Until the block first routes, the routing stage may stop on
-# global-route overflow only while signoff/pending lists that as the row flow_route.
+# The flow at full size through detailed routing. The routing stage may stop before detailed routing only
+# while signoff/pending lists that as the row flow_route. A routed design is held to its router DRC count
+# and its slack, which only rows of signoff/pending excuse.
 ci-flow: views place cts
 	$(MAKE) route || grep -q '^flow_route ' signoff/pending
+	if [ -f build/flow/final.odb ]; then \
+	    python3 scripts/check_route.py $(LOGS)/6_3_finish.log build/flow/reports/route_slack.rpt signoff/pending; \
+	fi
+
+# SIGN-OFF
+# The level from the RTL to GDS and the hand-off views, then the sign-off command and the project's own
+# checks. Every part runs, and the target fails if any of them failed.
+SIGNOFF_OUT := build/signoff/ppu
+
+signoff:
+	@status=0; \
+	$(MAKE) gds handoff views || status=1; \
+	signoff run signoff/ppu.toml -j 4 --out $(SIGNOFF_OUT) > build/signoff.log 2>&1 || status=1; \
+	tail -1 build/signoff.log; \
+	$(MAKE) check || status=1; \
+	$(MAKE) netsim || status=1; \
+	$(MAKE) check-vt || status=1; \
+	$(MAKE) ir-mbist || status=1; \
+	$(MAKE) macro-power SIGNOFF_POWER_TSV=$(SIGNOFF_OUT)/power/instances.tsv || status=1; \
+	$(MAKE) equiv || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/synth build/flow build/stamps

@@ -8,7 +8,7 @@ set channel_density 50             ;# percent, leaves room in the pin channels f
 set tap_distance 25
 set bank_register_pattern {^u_core\.u_process\.u_xbar\.}   ;# crossbar registers that serve the bank pins
 set bank_mouth_width 12.0          ;# the bank registers' fence reaches this far beside a channel
-set bank_fence_fill 0.5            ;# share of the fence that the bank registers fill
+set bank_fence_fill 0.4            ;# share of the fence that the bank registers fill
 
 # PINS
 # Port name prefixes and the edge that holds them; the first prefix that fits counts.
@@ -30,7 +30,8 @@ set signal_layers {M1 M7}
 set clock_layers {M4 M7}
 
 # PLACEMENT
-set place_density 0.70
+set place_density 0.68
+set cell_padding 1                 ;# sites right of every cell in placement, room for pin access
 set place_setup_margin 10.0       ;# ps, for the wires and the tree to come
 set slvt_limit 0.32               ;# share of the cells
 
@@ -50,7 +51,7 @@ set hold_margin 10.0                ;# ps, at FF
 # ROUTE
 set route_setup_limit 36.0          ;# ps, worst setup miss that still goes on to detailed routing
 set route_time_limit 5400           ;# s
-set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# every threshold voltage, since rows take the implant of their cells
 
 # SCAN
 set scan_exclude {u_tap.* *reset_sync.first_stage* *reset_sync.second_stage*}   ;# instance names kept out of the chains: the TAP and the asynchronous synchronizer stages
