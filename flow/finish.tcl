@@ -10,6 +10,24 @@ set reports build/flow/reports
 # ASAP7 states no antenna rules, so the check is run for the record and nothing is repaired.
 check_antennas -report_file $reports/route_antennas.rpt
 
+# FENCES
+# The bank register fences only guide placement. Repair and hold buffers join no group, and some stand
+# inside a fence, which the placement check reads as closed to other cells, so the final database drops
+# the fences once no cell moves any more.
+set block [ord::get_db_block]
+set fences 0
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+    incr fences
+}
+puts "Fences: $fences dropped"
+
 # FILL
 filler_placement $fill_cells
 global_connect
@@ -20,13 +38,23 @@ write_def build/flow/final.def
 write_verilog build/flow/final.v
 
 # REPORTS
-# The platform gives M8 and M9 no resistance, so they take the extraction rules' values.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set drc_count [llength [detailed_route -check_only -output_drc $reports/route_drc_final.rpt]]
+# The router's checker runs on the filled layout. Extraction refuses a layout with opens or shorts, and
+# the stage then reports on the global route's estimates and says so.
+set channel [open $reports/route_drc_final.rpt w]
+close $channel
+detailed_route -check_only -output_drc $reports/route_drc_final.rpt
 set channel [open $reports/route_drc_final.rpt]
 puts "Detailed route: [regexp -all -line {^\s*violation} [read $channel]] violations left"
 close $channel
+
+# The platform gives M8 and M9 no resistance, so they take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+    puts "Parasitics: extraction refused ($message), the reports use global route estimates"
+    estimate_parasitics -global_routing
+} else {
+    puts "Parasitics: extracted"
+}
 source flow/report_stage.tcl
 report_stage route

@@ -6,8 +6,9 @@ import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 design = "ppu_top"
-def_file = "build/flow/final.def"
-gds_file = "build/flow/final.gds"
+layout_base = os.environ.get("LAYOUT", "build/flow/final")
+def_file = layout_base + ".def"
+gds_file = layout_base + ".gds"
 
 # The SRAM views ship no drawn layout, so their cells stay empty.
 ALLOW_EMPTY = re.compile(r"^(fakeram.*|fakeregfile.*)$")

@@ -4,12 +4,12 @@ design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
 [vars]
-layout = "build/flow/final"        # -D layout=build/flow/6_1_global_route for a check on an earlier stage
+layout = "build/flow/final"        # DEF and GDS without their suffix; -D layout=... judges another run
 
 [files]
 synth = "build/synth/ppu_top.v"
 def = "$layout.def"
-gds = "build/flow/final.gds"
+gds = "$layout.gds"
 
 # MODES
 [[mode]]
