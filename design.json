@@ -75,6 +75,7 @@
     "plusargs": [
       "+test=workload",
       "+test=directed",
+      "+test=after_reset",
       "+test=axi",
       "+test=reset_traffic",
       "+test=reset_access",

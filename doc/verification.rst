@@ -118,6 +118,17 @@ from the design review (Design review).
      - Interface, West edge rules, East edge. Specification, Trial order,
        Trial evaluation and commit, End of the trial phase.
      - R1, L2, L3, S1
+   * - ``+test=after_reset``
+     - Loads the tables, pulses ``rst_n`` and sends bank_share one beat a
+       cycle as the first sector after the reset. Three 4-cycle pairs make
+       12 unsatisfied checks, every single is rejected with ``U'`` equal to
+       ``U``, and the pairs commit at trials 32, 43 and 51. A syndrome bit
+       read from the wrong word turns such a single into a commit and changes
+       the trial count. After the reset the lanes reach the trial phase with a
+       fixed timing, in which lanes 0 and 2 ask for one word index in two
+       banks while a third lane holds the bank of lane 0.
+     - Specification, Expansion and ranking, Trial evaluation and commit.
+     - L2
    * - ``+test=axi``
      - Every register and table rule. ID with address bits 1:0 set, STATUS,
        statistics after reset, writes to every RO register, seven unmapped
@@ -233,7 +244,7 @@ Notes
   whether the register counts at once or with the other statistics.
 * The 5,500 cycle budget is checked only with 8 lanes, the size it is given
   for. The deadline at cycle 8,960 is checked for every size.
-* All runs together take about 29 s in Verilator on the project machine,
+* All runs together take about 30 s in Verilator on the project machine,
   against the 40 s allowed.
 * A ``sin_sos`` on the fourth rising edge that samples ``rst_n`` high, while
   the retimed reset still holds the core, is sent and must be ignored. Earlier
@@ -247,12 +258,25 @@ Notes
   write take one word on one edge, and ``ppu_mem_syn`` asserts that this never
   happens once the core has been reset. With the crossbar's hold and the
   builder's skipped read removed, every run stops on that assertion.
-* With the cluster and chain sectors, a mutant run with 4 lanes caught 26 of 30
-  mutants over all modules (26 needed) and 16 of 20 in control logic (14
-  needed). The survivors sit in read merging, the ranker's reset lane, the flip
-  queue throttle, a clock gate's test enable, the loader, the order of the
-  syndrome write stages, the memory test and the table handshake. Most of them
-  are expected to change only cycle counts that the specification does not
-  fix. The throttle would need a long burst of pair commits to one
-  reliability word, which no case has. The current figures are in the CI's
-  function run.
+* The lane timing that bank_share needs cannot be seen in the model. The
+  generator's search for it starts at a fixed draw, which was picked by
+  simulating the sector after a core reset. Any change to the lanes, the
+  crossbar or the ranker can move that timing, so the case then has to be
+  chosen again.
+* With the after_reset run, the mutant draw with 4 lanes has one survivor
+  fewer than before. Of the survivors that are left:
+
+  * The undo's condition stuck at 1 in the logic of ``syn_write_word`` only
+    changes the word address while no syndrome write is made. The crossbar
+    uses that address only together with the write enable, so no port can
+    show it.
+  * A clock gate's test enable stuck at 1 leaves the macro clock running, but
+    the macro still acts only on its enable. No port can show it either.
+  * The ranker's lane pointer after reset changes the order in which
+    candidates are taken, and the ranked list does not depend on that order.
+    Only ``TIMING`` moves, which the specification does not fix.
+  * The flip queue throttle would need a long burst of pair commits to one
+    reliability bank, about one every three cycles, to overflow the queue. No
+    case has one.
+
+  The current figures are in the CI's function run.

@@ -405,6 +405,18 @@ def case_chain(builder, rng, links=3):
     return hard, rel, result
 
 
+def case_bank_share(builder, rng):
+    taken = set()
+    errors = []
+    for _ in range(rng.randrange(3, 8)):
+        errors += builder.four_cycle_pair(rng, taken)
+    hard, rel = builder.sector(rng, errors)
+    result = builder.run(hard, rel)
+    require(builder.fixed_by_pair(result), "bank_share: not fixed by a last pair")
+    require(all(len(t.ranks) == 2 for t in result.log if t.decision != "reject"), "bank_share: a single commits")
+    return hard, rel, result
+
+
 def work_case(kind, isolated=0):
     def build(builder, rng):
         taken = set()
@@ -456,15 +468,22 @@ CASES = [
     ("work7", work_case("unfixable", 10)),
     ("cluster", case_cluster),
     ("chain", case_chain),
+    ("bank_share", case_bank_share),
 ]
+
+# bank_share needs lanes 0 and 2 to ask for one word index in two banks while a third lane holds the
+# bank of lane 0, and the model has no lane timing. Its search starts at a draw that showed this timing
+# in a simulation of the sector after a core reset, so pick it again after a change to the lanes.
+FIRST_ATTEMPT = {"bank_share": 256}
 
 
 def search(builder, name, build, seed):
     """Retry with derived seeds until the case has its property."""
-    for attempt in range(ATTEMPTS):
+    first = FIRST_ATTEMPT.get(name, 0)
+    for attempt in range(first, first + ATTEMPTS):
         rng = random.Random(f"{seed}:{name}:{attempt}")
         try:
-            return build(builder, rng) + (attempt + 1,)
+            return build(builder, rng) + (attempt - first + 1,)
         except CaseError as error:
             reason = error
     raise SystemExit(f"{name}: no sector found in {ATTEMPTS} attempts ({reason})")

@@ -180,6 +180,8 @@ def test_case_properties():
     assert expected["over64"].initial_u > 64 and expected["over64"].trials == 0
     assert expected["row64"].initial_u == 64 and len({c // 512 for c in expected["row64"].unsat}) == 1
     assert sum(expected[f"work{i}"].initial_u == 64 for i in range(8)) == 1
+    shared = expected["bank_share"]
+    assert shared.fixed and all(len(t.ranks) == 2 for t in shared.log if t.decision != "reject")
 
 
 TESTS = [value for key, value in sorted(globals().items()) if key.startswith("test_")]
