@@ -1,7 +1,5 @@
 source flow/setup.tcl
 read_db build/flow/3_pdn.odb
-# Cells keep a site free on their right, so that the router reaches their pins in the crowded band.
-set_placement_padding -global -right $cell_padding
 read_sdc constraints/ppu_flow.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use

@@ -1,7 +1,5 @@
 source flow/setup.tcl
 read_db build/flow/5_cts.odb
-# Cells keep a site free on their right, so that the router reaches their pins in the crowded band.
-set_placement_padding -global -right $cell_padding
 set ::clock_tree_built 1
 read_sdc constraints/ppu_flow.sdc
 set_propagated_clock [all_clocks]

@@ -8,7 +8,7 @@ set channel_density 50             ;# percent, leaves room in the pin channels f
 set tap_distance 25
 set bank_register_pattern {^u_core\.u_process\.u_xbar\.}   ;# crossbar registers that serve the bank pins
 set bank_mouth_width 12.0          ;# the bank registers' fence reaches this far beside a channel
-set bank_fence_fill 0.4            ;# share of the fence that the bank registers fill
+set bank_fence_fill 0.5            ;# share of the fence that the bank registers fill
 
 # PINS
 # Port name prefixes and the edge that holds them; the first prefix that fits counts.
@@ -30,8 +30,7 @@ set signal_layers {M1 M7}
 set clock_layers {M4 M7}
 
 # PLACEMENT
-set place_density 0.68
-set cell_padding 1                 ;# sites right of every cell in placement, room for pin access
+set place_density 0.70
 set place_setup_margin 10.0       ;# ps, for the wires and the tree to come
 set slvt_limit 0.32               ;# share of the cells
 
