@@ -3,8 +3,8 @@
 
 Reads the reset reach lists that flow/report_mode.tcl writes for a mode (one line per endpoint:
 port, endpoint pin, capturing clock or '-'), timed with the flops' asynchronous set and clear arcs.
-A reset port may reach only its own synchronizer's two stages (their asynchronous set) and the
-first retiming flop (its data pin). Any other clocked endpoint means that the assertion of the reset
+A reset port may reach only its own synchronizer's two stages (their asynchronous set, and through
+the first stage's set the second stage's data pin) and the first retiming flop (its data pin). Any other clocked endpoint means that the assertion of the reset
 reaches logic, a clock gate or the other domain between clock edges. An endpoint without a clock is
 a path that a constant of the mode's case analysis stops, and is allowed. A missing file, an
 unparsed line or a port without its summary line fails.
@@ -15,7 +15,7 @@ import sys
 PORTS = {"rst_n": "u_core_reset_sync", "axi_aresetn": "u_axi_reset_sync"}
 ALLOWED = [
     re.compile(r"^(?P<sync>u_\w+_reset_sync)\.(first_stage|second_stage)\S*/SETN$"),
-    re.compile(r"^(?P<sync>u_\w+_reset_sync)\.retime_first\S*/D$"),
+    re.compile(r"^(?P<sync>u_\w+_reset_sync)\.(second_stage|retime_first)\S*/D$"),
 ]
 
 
