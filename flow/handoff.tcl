@@ -32,14 +32,6 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# PARASITICS
-# The typical extraction rules serve every corner.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/ppu_top_$corner.spef
-
-# TIMING MODEL
-write_timing_model -library_name ppu_top_$corner $out/ppu_top_$corner.lib
-
 # VIEWS OF THE FIRST SESSION
 if {$corner eq "ss"} {
     write_abstract_lef $out/ppu_top.lef
@@ -48,5 +40,17 @@ if {$corner eq "ss"} {
         read_sdc constraints/ppu_$mode.sdc
         write_sdc $out/ppu_top_$mode.sdc
     }
+    # The functional constraints again, which the later commands of each mode replace.
+    read_sdc constraints/ppu_func.sdc
+    set_drive 0 [all_inputs]
 }
+
+# PARASITICS
+# The typical extraction rules serve every corner.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/ppu_top_$corner.spef
+
+# TIMING MODEL
+write_timing_model -library_name ppu_top_$corner $out/ppu_top_$corner.lib
+
 puts "Hand-off views: corner $corner written to $out"
