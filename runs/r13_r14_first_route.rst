@@ -54,15 +54,37 @@ The whole sign-off run
 ^^^^^^^^^^^^^^^^^^^^^^
 
 ``signoff run signoff/ppu.toml -D layout=build/r13/final -j 4``, on the
-configuration of ``3aded08``. Its report lines are in
-``r13_signoff.txt``. In short, setup misses by 31.3 ps on 22 endpoints of the
-memory test's error latch in ``func``, ``capture`` and ``mbist`` at SS, and
-hold passes in every mode and corner. The items that fail come from the open
-and shorted nets of the unfinished route (routing, DRC, LVS, parasitics),
-from 116 repair buffers inside the bank register fences (placement; the
-finish stage now drops the fences, and ``check_placement`` then passes on
-this database), from slew on 41 pins at SS, and from the items listed in
-``signoff/pending``.
+configuration of ``3aded08``; about 110 minutes beside other runs. Its report
+lines are in ``r13_signoff.txt``. Verdict: SIGNOFF FAIL, 19 checks passed
+(lock, size, design, grid, structure, crossings, equiv, bench, coverage,
+corners, rtl, power, macros, exceptions, constrained, clocks, sdc, gatesim,
+goals).
+
+============================ =============================================
+Check                        Result
+============================ =============================================
+slack                        setup -31.3 ps at SS in func, capture and
+                             mbist (22 endpoints, the memory test's error
+                             latch of bank 9); hold +7.8 ps at FF, worst
+power                        53.7 mW in the trial phase (clock 14.1,
+                             sequential 33.1, macros 4.0)
+ir                           VDD 4.50% (31.5 mV), VSS 5.92% (41.4 mV),
+                             against 2.4%
+routing                      40,464 violations by the command's checker,
+                             4 open nets
+lvs                          968 shorted net groups, 4 opens
+drc                          rules broken by the unfinished route
+electrical                   slew over 0.32 ns on 41 pins at SS
+placement                    116 repair buffers inside the bank fences
+mutants                      25 of 30 in the main draw (on the bench before
+                             the run after_reset, which catches one more)
+record                       no runs/signoff.csv yet
+============================ =============================================
+
+The items that fail come from the open and shorted nets of the unfinished
+route (routing, DRC, LVS, parasitics, slew), from the fences (placement; the
+finish stage now drops them, and the placement check passes 4 of 4 on the
+committed flow's layout), and from the IR drop, which fails on its own.
 
 R14: padding, lower density, deeper fences
 ------------------------------------------

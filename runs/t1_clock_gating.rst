@@ -174,7 +174,7 @@ synthesis leaves them, fails on all 24 chains (``0 of 24 chains passed``).
 Equivalence
 ^^^^^^^^^^^
 
-With the SE pins on ``gate_test``, ``make equiv`` fails with exit 1. eqcheck
+With the SE pins on ``gate_test``, ``make equiv`` fails with exit 1. The equivalence checker
 finds a difference at ``u_mem_row.u_ram.ce_in`` after 174 frames, with
 ``scan_mode`` at 1. This is a real difference and not a gap of the hints. With
 ``scan_mode`` and ``SCAN_CFG[0]`` high, every inferred gate is open, and its
