@@ -352,10 +352,10 @@ Floorplan
 
 The outline is a rectangle at 1.6:1, long side east-west, at 62% utilization of
 synthesized cells and macros. The macros take 10,307 um2 (12 x 702 + 8 x 102 +
-361 + 2 x 351). With 4 lanes the synthesized cells take 12,180 um2 of placement
-area (run R03), so the core is ``sqrt((12,180 + 10,307) / 0.62 x 1.6)`` =
-240.9 um wide and 150.7 um high. Timing repair and the tree take it to about 68%
-after placement.
+361 + 2 x 351). The frozen RTL synthesizes to 12,427 um2 of cells, so the core
+is ``sqrt((12,427 + 10,307) / 0.62 x 1.6)`` = 242.2 um wide and 151.5 um high.
+Timing repair and the tree take it to about 67% after placement and 69% at
+global route.
 
 Data flows west to east. The sector input, the syndrome builder and the two
 tables sit at the west end, the lanes, crossbar, ranker and flip trial unit in
@@ -365,7 +365,11 @@ the north edge, the TAP, memory test sequencer and scan ports at the south edge.
 * The fakeram signal pins are all on the left edge (M4), 139 pins over 41.6 um
   on a 256x64. The 12 reliability banks sit in two rows of six in mirrored
   pairs (``MY`` beside ``R0``) that share one pin channel. No bank pin is more
-  than 100 um (Manhattan) from the crossbar register that serves it.
+  than 100 um (Manhattan) from the crossbar register that serves it. The bank
+  field reaches the east edge of the core and the spare width lies west of the
+  tables. A strip east of the field was a dead end behind the east pair, whose
+  wrapper logic the placer put there, with wires across the banks (run R11).
+  The east ports stay within the middle band.
 * The 8 syndrome banks sit beside the flip trial unit, because the 5-cycle
   commit loop runs through them. The flip log stands on the east edge of the
   core at the middle of the band. Beside the syndrome row it left two gaps of
