@@ -8,16 +8,16 @@ the outcome is stated, or it is stated that the order is free.
 Clocks and resets
 -----------------
 
-========== ========= ========================================================
-Port       Edge      Description
-========== ========= ========================================================
-clk        west      core clock, 1.4 GHz (714.29 ps)
-rst_n      west      core reset, active low, asynchronous assert
-axi_clk    north     AXI4-Lite clock, ``clk`` divided by two in the SoC
-axi_aresetn north    AXI4-Lite reset, active low, asynchronous assert
-tap_tck    south     TAP clock, 50 MHz, asynchronous to both others
-tap_trst_n south     TAP reset, active low, asynchronous
-========== ========= ========================================================
+=========== ========= ========================================================
+Port        Edge      Description
+=========== ========= ========================================================
+clk         west      core clock, 1.4 GHz (714.29 ps)
+rst_n       west      core reset, active low, asynchronous assert
+axi_clk     north     AXI4-Lite clock, ``clk`` divided by two in the SoC
+axi_aresetn north     AXI4-Lite reset, active low, asynchronous assert
+tap_tck     south     TAP clock, 50 MHz, asynchronous to both others
+tap_trst_n  south     TAP reset, active low, asynchronous
+=========== ========= ========================================================
 
 ``axi_clk`` rises on every other rising edge of ``clk`` at the block boundary,
 so the two domains are synchronous and exchange data without synchronizers.

@@ -218,39 +218,39 @@ sends them, with ``sout_fixed`` as decided.
 Units
 -----
 
-==================== =============================================================
-Unit                 Job
-==================== =============================================================
-ppu_top              ports, clock and reset wrappers, macros, test logic
-ppu_core             the sector datapath below
-ppu_sector_in        west edge; registers the link and writes each beat to its bank
-                     through a one-word buffer per bank
-ppu_syndrome_build   builds the syndrome during the load
-ppu_check_scan       counts ``U`` and queues the unsatisfied checks
-ppu_walk_lane        expansion and trial evaluation, ``LANES`` copies
-ppu_bank_xbar        arbitrates the banks among lanes and the flip trial unit;
-                     registered on the bank side and on the lane side
-ppu_ranker           best 32 candidates, sorted, duplicates dropped
-ppu_flip_trial       trial order, dispatch, retirement, commit, flip log, undo
-ppu_sector_out       east edge; reads the corrected decisions, 64 bits a beat
-ppu_sector_ctrl      phase sequencer, latency counter, deadline, table access
-ppu_axi_regs         AXI4-Lite slave, statistics registers, table access requests
+======================= =============================================================
+Unit                    Job
+======================= =============================================================
+ppu_top                 ports, clock and reset wrappers, macros, test logic
+ppu_core                the sector datapath below
+ppu_sector_in           west edge; registers the link and writes each beat to its bank
+through                 a one-word buffer per bank
+ppu_syndrome_build      builds the syndrome during the load
+ppu_check_scan          counts ``U`` and queues the unsatisfied checks
+ppu_walk_lane           expansion and trial evaluation, ``LANES`` copies
+ppu_bank_xbar           arbitrates the banks among lanes and the flip trial unit;
+registered              on the bank side and on the lane side
+ppu_ranker              best 32 candidates, sorted, duplicates dropped
+ppu_flip_trial          trial order, dispatch, retirement, commit, flip log, undo
+ppu_sector_out          east edge; reads the corrected decisions, 64 bits a beat
+ppu_sector_ctrl         phase sequencer, latency counter, deadline, table access
+ppu_axi_regs            AXI4-Lite slave, statistics registers, table access requests
 ppu_mem_rel/syn/col/row wrappers of the four macro types
-ppu_mbist_ctrl       March C- controller and error latch, one per macro
-ppu_mbist_seq        staggered group start and status collection
-ppu_tap              IEEE 1149.1 TAP
-ppu_clock_gate       wrapper of the integrated clock gate cell
-ppu_sync             two-flop synchronizer
-ppu_reset_sync       reset synchronizer, asynchronous assert, synchronous release
-==================== =============================================================
+ppu_mbist_ctrl          March C- controller and error latch, one per macro
+ppu_mbist_seq           staggered group start and status collection
+ppu_tap                 IEEE 1149.1 TAP
+ppu_clock_gate          wrapper of the integrated clock gate cell
+ppu_sync                two-flop synchronizer
+ppu_reset_sync          reset synchronizer and two retiming flops
+======================= =============================================================
 
 ``LANES`` is the sizing parameter in ``ppu_pkg``. It may be 4 to 10. The trial
 budget is ``32 * LANES`` trials a sector. Each lane costs about 4,200 cells and
 the rest of the block about 69,000 (run R01), so ``LANES`` is 4, the size that
 comes nearest the planned 82,000 instances, with 128 trials a sector. The
 budget table above is the plan's for 8 lanes. With 4 lanes the bench measures
-2,855 cycles from the last input beat to the end of the trials for the sector
-with 64 unsatisfied checks, and 2,854 with all 64 in one row.
+2,857 cycles from the last input beat to the end of the trials for the sector
+with 64 unsatisfied checks, and 2,856 with all 64 in one row.
 
 Clocks and resets
 -----------------

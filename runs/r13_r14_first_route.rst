@@ -1,5 +1,5 @@
 R13: the first detailed route and the first whole sign-off run; R14: more room, less speed
-=========================================================================================
+==========================================================================================
 
 R13
 ---
