@@ -224,12 +224,12 @@ Unit                    Job
 ppu_top                 ports, clock and reset wrappers, macros, test logic
 ppu_core                the sector datapath below
 ppu_sector_in           west edge; registers the link and writes each beat to its bank
-through                 a one-word buffer per bank
+                        through a one-word buffer per bank
 ppu_syndrome_build      builds the syndrome during the load
 ppu_check_scan          counts ``U`` and queues the unsatisfied checks
 ppu_walk_lane           expansion and trial evaluation, ``LANES`` copies
 ppu_bank_xbar           arbitrates the banks among lanes and the flip trial unit;
-registered              on the bank side and on the lane side
+                        registered on the bank side and on the lane side
 ppu_ranker              best 32 candidates, sorted, duplicates dropped
 ppu_flip_trial          trial order, dispatch, retirement, commit, flip log, undo
 ppu_sector_out          east edge; reads the corrected decisions, 64 bits a beat
