@@ -156,7 +156,7 @@ check: build/flow/4_place.odb build/flow/reports/place_func.rpt build/flow/repor
 # TESTS
 # The model's self-checks, the committed cases against a fresh generation, and the sign-off command's
 # function checks on the RTL, coverage included since the RTL freeze.
-test: views
+test:
 	python3 model/test_model.py
 	rm -rf build/cases
 	python3 model/gen_cases.py --out build/cases > build/cases.log
