@@ -19,6 +19,9 @@ R09   a904820      gl. route 104,140          -140.7    -2.74      +10.0     0  
 R10   e9cf5ed*     gl. route 105,704          -280.0    -6.21      +10.1     0          --    37,630 core
 R11   e9cf5ed      gl. route 102,334          -159.8    --         +10.2     0          --    36,690 core
 R12   e9cf5ed      gl. route 100,945          -56.3     -0.82      --        0          --    36,690 core
+R13   e9cf5ed      det.route 100,173          -31.3 so  -0.31 so   +7.8 so   0          41,900 36,690 core
+R14   e9cf5ed      gl. route 100,584          -391.7    -318.9     -18.9     1 place    --    36,690 core
+T1    e9cf5ed      gl. route 86,167 (tree)    -394.5    --         -59.2     1,220 pl.  --    35,840 core
 ===== ============ ========= ================ ========= ========== ========= ========== ===== ============
 
 Records: ``r01_lanes.rst``, ``r02_first_place.rst``, ``r03_place_repair.rst``,
@@ -29,6 +32,12 @@ R08 (``r08_committed_rtl.rst``) repeats R04 to R06 on the committed RTL: placeme
 +8.5 ps, tree +2.3 ps with hold +9.5 ps, then global route as above.
 R09 (``r09_flip_log_east.rst``) moves the flip log to the east edge and makes
 placement routability-driven: global route without overflow, setup -140.7 ps.
+``so`` marks a figure of the whole sign-off run (R13, ``r13_signoff.txt``).
+R13 and R14 (``r13_r14_first_route.rst``) give the first detailed route and
+the first whole sign-off run, and a try at more room that lost timing. T1
+(``t1_clock_gating.rst``) is a trial of inferred clock gates outside the flow.
+The committed flow reproduces R13 up to the route, with the fences dropped and
+fill of every threshold voltage.
 R10 to R12 (``r10_r12_global_route.rst``) bring in the RTL path fixes and move
 the bank field flush with the east edge: -280.0, -159.8 and -56.3 ps. R10 ran
 on ``e9cf5ed`` before its memory test change (``*``).
