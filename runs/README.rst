@@ -5,32 +5,32 @@ One row per run that decided something. WNS and TNS are setup at SS on
 ``clk`` with the flow constraints; hold is the worst hold slack at FF. A dash
 means the stage did not reach that figure.
 
-===== ============ ========= ================ ========= ========== ========= ========== ===== ============
-Run   RTL commit   Stage     Cells            WNS (ps)  TNS (ns)   Hold (ps) Overflow   DRC   Area (um2)
-===== ============ ========= ================ ========= ========== ========= ========== ===== ============
-R01   287c1b3      synthesis 85,810 (4 lanes) -111 est  --         --        --         --    22,152.5
-R02   before       placement 102,584 (8)      -1308.8   -722.3     -1.8      --         --    24,431.8
-R03   287c1b3      placement 94,170           -43.7     -0.33      --        --         --    36,300 core
-R04   c9338d8*     placement 98,753           +29.6     0          -0.1      --         --    37,600 core
-R05   c9338d8*     clock     101,925          -5.6      -0.009     +10.0     --         --    37,600 core
-R06   c9338d8*     gl. route 104,290          -122.6    -2.85      +9.7      17,564     --    37,600 core
-R08   c9338d8      gl. route 104,891          -211.1    -10.08     +2.2      26,263     --    37,570 core
-R09   a904820      gl. route 104,140          -140.7    -2.74      +10.0     0          --    37,570 core
-R10   e9cf5ed*     gl. route 105,704          -280.0    -6.21      +10.1     0          --    37,630 core
-R11   e9cf5ed      gl. route 102,334          -159.8    --         +10.2     0          --    36,690 core
-R12   e9cf5ed      gl. route 100,945          -56.3     -0.82      --        0          --    36,690 core
+===== ============ ========= ================ ========= ========== ========= ========== ====== ============
+Run   RTL commit   Stage     Cells            WNS (ps)  TNS (ns)   Hold (ps) Overflow   DRC    Area (um2)
+===== ============ ========= ================ ========= ========== ========= ========== ====== ============
+R01   287c1b3      synthesis 85,810 (4 lanes) -111 est  --         --        --         --     22,152.5
+R02   before       placement 102,584 (8)      -1308.8   -722.3     -1.8      --         --     24,431.8
+R03   287c1b3      placement 94,170           -43.7     -0.33      --        --         --     36,300 core
+R04   c9338d8*     placement 98,753           +29.6     0          -0.1      --         --     37,600 core
+R05   c9338d8*     clock     101,925          -5.6      -0.009     +10.0     --         --     37,600 core
+R06   c9338d8*     gl. route 104,290          -122.6    -2.85      +9.7      17,564     --     37,600 core
+R08   c9338d8      gl. route 104,891          -211.1    -10.08     +2.2      26,263     --     37,570 core
+R09   a904820      gl. route 104,140          -140.7    -2.74      +10.0     0          --     37,570 core
+R10   e9cf5ed*     gl. route 105,704          -280.0    -6.21      +10.1     0          --     37,630 core
+R11   e9cf5ed      gl. route 102,334          -159.8    --         +10.2     0          --     36,690 core
+R12   e9cf5ed      gl. route 100,945          -56.3     -0.82      --        0          --     36,690 core
 R13   e9cf5ed      det.route 100,173          -31.3 so  -0.31 so   +7.8 so   0          41,900 36,690 core
-R14   e9cf5ed      gl. route 100,584          -391.7    -318.9     -18.9     1 place    --    36,690 core
-T1    e9cf5ed      gl. route 86,167 (tree)    -394.5    --         -59.2     1,220 pl.  --    35,840 core
-===== ============ ========= ================ ========= ========== ========= ========== ===== ============
+R14   e9cf5ed      gl. route 100,584          -391.7    -318.9     -18.9     1 place    --     36,690 core
+T1    e9cf5ed      gl. route 86,167 (tree)    -394.5    --         -59.2     1,220 pl.  --     35,840 core
+===== ============ ========= ================ ========= ========== ========= ========== ====== ============
 
 Records: ``r01_lanes.rst``, ``r02_first_place.rst``, ``r03_place_repair.rst``,
 ``r04_place_scan.rst``, ``r05_cts.rst``, ``r06_global_route.rst``.
 
 R07 holds the partial sign-off runs (function checks and the early run).
-R08 (``r08_committed_rtl.rst``) repeats R04 to R06 on the committed RTL: placement
+R08 (``r08_committed_rtl.rst``) repeats R04 to R06 on the committed RTL: placement 
 +8.5 ps, tree +2.3 ps with hold +9.5 ps, then global route as above.
-R09 (``r09_flip_log_east.rst``) moves the flip log to the east edge and makes
+R09 (``r09_flip_log_east.rst``) moves the flip log to the east edge and makes 
 placement routability-driven: global route without overflow, setup -140.7 ps.
 ``so`` marks a figure of the whole sign-off run (R13, ``r13_signoff.txt``).
 R13 and R14 (``r13_r14_first_route.rst``) give the first detailed route and
@@ -38,7 +38,7 @@ the first whole sign-off run, and a try at more room that lost timing. T1
 (``t1_clock_gating.rst``) is a trial of inferred clock gates outside the flow.
 The committed flow reproduces R13 up to the route, with the fences dropped and
 fill of every threshold voltage.
-R10 to R12 (``r10_r12_global_route.rst``) bring in the RTL path fixes and move
+R10 to R12 (``r10_r12_global_route.rst``) bring in the RTL path fixes and move 
 the bank field flush with the east edge: -280.0, -159.8 and -56.3 ps. R10 ran
 on ``e9cf5ed`` before its memory test change (``*``).
 
