@@ -2,7 +2,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth views floorplan place cts route congestion gds handoff check test ci-flow signoff clean FORCE
+.PHONY: all synth views floorplan bumps place cts route congestion gds handoff check test ci-flow signoff clean FORCE
 all: gds
 
 # CONTENT STAMPS
@@ -72,6 +72,12 @@ build/flow/2_scan.odb: $(call stamps,build/flow/1_floorplan.odb flow/scan_swap.t
 
 build/flow/3_pdn.odb: $(call stamps,build/flow/2_scan.odb flow/pdn.tcl $(FLOW_COMMON)) $(STAMPS)/tools.sha
 	$(call run_stage,flow/pdn.tcl,3_pdn)
+
+# BUMPS
+# The feed points of the bump array on the M9 straps, which the sign-off configuration includes. The file
+# is committed, and make check fails when the power grid no longer matches it.
+bumps: build/flow/3_pdn.odb
+	python3 scripts/bump_sources.py build/flow/3_pdn.def --toml signoff/ppu.bumps.toml
 
 build/flow/4_1_global.odb: $(call stamps,build/flow/3_pdn.odb flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC)) $(STAMPS)/tools.sha
 	$(call run_stage,flow/global_place.tcl,4_1_global)
@@ -149,7 +155,9 @@ $(HANDOFF)/ppu_top.gds: build/flow/final.gds
 	cp $< $@
 
 # CHECKS
-check: build/flow/4_place.odb build/flow/reports/place_func.rpt build/flow/reports/place_mbist.rpt
+check: build/flow/3_pdn.odb build/flow/4_place.odb build/flow/reports/place_func.rpt build/flow/reports/place_mbist.rpt
+	python3 scripts/bump_sources.py build/flow/3_pdn.def --toml build/flow/bumps.toml
+	diff -u signoff/ppu.bumps.toml build/flow/bumps.toml
 	python3 scripts/check_floorplan.py build/flow/4_place.def --settings flow/settings.tcl --chains build/flow/chains.txt
 	python3 scripts/check_reset_reach.py build/flow/reports/place_func_reset_reach.rpt build/flow/reports/place_mbist_reset_reach.rpt
 

@@ -8,18 +8,20 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 along the rows, straps on M5 and M6 as the platform has them, M7 straps, and M8 and M9
-# under the bumps. The bumps stand at a 50 um pitch with VDD and VSS in alternate columns, so each M9 strap
-# runs under one column and carries that column's net.
+# Rails on M1 and M2 along the rows, straps on M5 and M6 as the platform has them, and M7 straps. M8 and M9
+# carry no signals, so they form a dense mesh of both nets that spreads each bump's current within a few
+# microns. The kit prices M8 and M9 like M7 (about 0.4 ohm a square), and R13's straps of 1.6 um, one per
+# net every 100 um on M9, carried most of its drop. M8 stays under its 2 um width limit.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch - 1.6}] -pitch [expr {2 * $bump_pitch}] \
-    -offset [expr {$bump_offset - 0.8}] -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}] \
+    -pitch $top_strap_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}] \
+    -pitch $top_strap_pitch -offset 1.0 -starts_with POWER
 
 # The vias above M6 are spread out: pdngen's default arrays break the cut spacing rules of V6 and V8.
 add_pdn_connect -grid core -layers {M1 M2}

@@ -24,6 +24,9 @@ set pin_layer_vertical M5          ;# north and south edges
 # POWER GRID
 set bump_pitch 50.0
 set bump_offset 25.0                ;# first bump column and row from the die origin
+set bump_pad 16.0                   ;# side of the square that a bump feeds on M9
+set top_strap_width 1.8             ;# M8 and M9 mesh, both nets
+set top_strap_pitch 6.0             ;# one VDD and one VSS strap in each pitch
 
 # ROUTING
 set signal_layers {M1 M7}

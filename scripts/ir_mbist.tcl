@@ -32,52 +32,18 @@ read_sdc constraints/ppu_mbist.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-# The platform leaves M8 and M9 without resistance, and the grid analysis stops on them. These are the
-# values of the extraction rules.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# The platform leaves M8 and M9 without resistance, and the grid analysis stops on them. They take M7's
+# sheet resistance (0.40 ohm a square at the minimum widths), for want of values of their own.
+set_layer_rc -layer M8 -resistance 1.0025e-2
+set_layer_rc -layer M9 -resistance 1.0025e-2
 
 # BUMPS
-# Columns alternate VDD and VSS from the first, and every column must stand over an M9 strap of its own net.
-# Each bump feeds its strap over a small square, which keeps the feed conservative.
-set bump_size 2.0
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set die [$block getDieArea]
-set die_width [expr {double([$die xMax]) / $dbu}]
-set die_height [expr {double([$die yMax]) / $dbu}]
-
-set straps {VDD {} VSS {}}
+# scripts/bump_sources.py writes the feed points of each net's bumps on its M9 straps.
 foreach net_name {VDD VSS} {
-    foreach wire [[$block findNet $net_name] getSWires] {
-        foreach box [$wire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-            dict lappend straps $net_name [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
-        }
+    if {![file exists $work/bumps_$net_name.loc]} {
+        error "no feed points of $net_name in $work"
     }
 }
-
-set sources [dict create VDD [open $work/bumps_VDD.loc w] VSS [open $work/bumps_VSS.loc w]]
-set volts [dict create VDD $supply VSS 0]
-set column 0
-set bumps 0
-for {set x $bump_offset} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
-    set net_name [expr {$column % 2 ? "VSS" : "VDD"}]
-    set covered 0
-    foreach strap [dict get $straps $net_name] {
-        if {[lindex $strap 0] <= $x && $x <= [lindex $strap 1]} { set covered 1 }
-    }
-    if {!$covered} {
-        error "bump column at x = $x um has no M9 strap of $net_name under it"
-    }
-    for {set y $bump_offset} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-        puts [dict get $sources $net_name] "$x, $y, $bump_size, [dict get $volts $net_name]"
-        incr bumps
-    }
-    incr column
-}
-dict for {net_name channel} $sources { close $channel }
-puts "Bumps: $bumps over $column columns, pitch $bump_pitch um, first at $bump_offset um"
 
 # CLOCK PORTS
 # Their activity comes from the clocks of the mode, never from the dump.

@@ -7,6 +7,7 @@ include tools/power.mk
 
 POWER_OUT := build/power
 POWER_DB ?= build/flow/final.odb
+POWER_DEF ?= $(POWER_DB:.odb=.def)
 SIGNOFF_POWER_TSV ?= build/signoff/ppu/power/instances.tsv
 VT_DEF ?= build/flow/final.def
 POWER_TIMEOUT := timeout 1800
@@ -34,10 +35,11 @@ ir-mbist: $(POWER_OUT)/bench/mbist.vcd views
 	@test -f $(POWER_DB) || (echo "ir-mbist: no layout $(POWER_DB)"; exit 1)
 	rm -rf $(POWER_OUT)/ir
 	$(POWER_TIMEOUT) python3 scripts/ir_mbist.py activity --vcd $< --views build/views --out $(POWER_OUT)/ir
+	python3 scripts/bump_sources.py $(POWER_DEF) --loc $(POWER_OUT)/ir --supply $(POWER_SUPPLY)
 	POWER_DIR=$(POWER_OUT)/ir POWER_VIEWS=build/views POWER_SUPPLY=$(POWER_SUPPLY) POWER_DB=$(POWER_DB) \
 	    $(POWER_TIMEOUT) $(PNR) scripts/ir_mbist.tcl > $(POWER_OUT)/ir/grid.log 2>&1 \
 	    || (tail -20 $(POWER_OUT)/ir/grid.log; exit 1)
-	@grep -h -E '^(Bumps|Group)' $(POWER_OUT)/ir/grid.log
+	@grep -h -E '^Group' $(POWER_OUT)/ir/grid.log
 	python3 scripts/ir_mbist.py judge --dir $(POWER_OUT)/ir --supply $(POWER_SUPPLY) --scale $(POWER_SCALE) \
 	    --limit $(POWER_IR_LIMIT_PCT) > $(POWER_OUT)/ir/verdict.txt; status=$$?; cat $(POWER_OUT)/ir/verdict.txt; exit $$status
 

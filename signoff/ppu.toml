@@ -1,4 +1,4 @@
-include = "signoff/ppu.limits.toml"
+include = ["signoff/ppu.limits.toml", "signoff/ppu.bumps.toml"]
 design = "design.json"
 # axi_clk is clk divided by two in the SoC, with the same origin.
 related_clocks = [["clk", "axi_clk"]]
@@ -67,16 +67,7 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain passes from clk flops to axi_clk flops"
 
-# POWER
-# Feed points at the bumps: 50 um pitch from 25 um (flow/settings.tcl), VDD and VSS in alternate columns
-# over the M9 straps of flow/pdn.tcl. The die is 247.5 x 155.5 um.
-[power]
-sources.VDD = [["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0],
-               ["M9", 125.0, 25.0], ["M9", 125.0, 75.0], ["M9", 125.0, 125.0],
-               ["M9", 225.0, 25.0], ["M9", 225.0, 75.0], ["M9", 225.0, 125.0]]
-sources.VSS = [["M9", 75.0, 25.0], ["M9", 75.0, 75.0], ["M9", 75.0, 125.0],
-               ["M9", 175.0, 25.0], ["M9", 175.0, 75.0], ["M9", 175.0, 125.0]]
-
+# UNREAD INPUTS
 [[allow]]
 what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
