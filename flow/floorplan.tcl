@@ -282,28 +282,10 @@ if {$held == 0} {
 }
 
 # KEEP-OUTS
-# Rows stop one halo short of every macro. The pin channels keep half their area free for the wrapper's
-# BIST logic and the hold buffers that the SRAM inputs need.
+# Rows stop one halo short of every macro. The pin channels stay open to the wrapper's BIST logic and the
+# hold buffers of the SRAM inputs: the detailed placer treats a partial blockage as closed, and R13's
+# channels at a 50% cap stayed empty while the band filled its rows completely.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# The density limit stops short of the endcaps at the ends of the channel rows.
-proc channel_of {left right} {
-    set margin [expr {$::macro_halo + 0.5}]
-    set left_box [$left getBBox]
-    set right_box [$right getBBox]
-    list [expr {[ord::dbu_to_microns [$left_box xMax]] + $margin}] [ord::dbu_to_microns [$left_box yMin]] \
-        [expr {[ord::dbu_to_microns [$right_box xMin]] - $margin}] [ord::dbu_to_microns [$left_box yMax]]
-}
-set channels {}
-for {set pair 0} {$pair < 6} {incr pair} {
-    lappend channels [channel_of [lindex $reliability [expr {2 * $pair}]] [lindex $reliability [expr {2 * $pair + 1}]]]
-}
-for {set pair 0} {$pair < 4} {incr pair} {
-    lappend channels [channel_of [lindex $syndrome [expr {2 * $pair}]] [lindex $syndrome [expr {2 * $pair + 1}]]]
-}
-foreach channel $channels {
-    create_blockage -region $channel -max_density $channel_density
-}
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

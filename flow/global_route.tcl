@@ -10,6 +10,9 @@ set reports build/flow/reports
 file mkdir $reports
 
 # GLOBAL ROUTE
+# A share of each layer's tracks is kept back for pin access and vias. Without it the global route of R13
+# fitted everywhere while the detailed route left 41,900 violations in the band.
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 global_route -allow_congestion -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 

@@ -6,6 +6,8 @@ set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # The platform's clock wire value is M1's. The tree runs on M5, so the estimates take that layer.
 set_wire_rc -clock -layer M5
+# The placer judges congestion from global routes, so it gets the same track share as the route stage.
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 
 # TIMED GLOBAL PLACEMENT
 # The placement goes on from where the chains were stitched, now weighted by slack.

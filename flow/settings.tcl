@@ -4,7 +4,6 @@ set core_aspect 1.6                ;# width over height, long side east-west
 set core_margin 1.08               ;# die edge to core, two rows
 set macro_halo 2.16                ;# keep-out around every macro, also the rows' halo for taps
 set channel_width 21.6             ;# pin channel between a mirrored pair of reliability banks
-set channel_density 50             ;# percent, leaves room in the pin channels for hold buffers
 set tap_distance 25
 set bank_register_pattern {^u_core\.u_process\.u_xbar\.}   ;# crossbar registers that serve the bank pins
 set bank_mouth_width 12.0          ;# the bank registers' fence reaches this far beside a channel
@@ -31,6 +30,7 @@ set top_strap_pitch 6.0             ;# one VDD and one VSS strap in each pitch
 # ROUTING
 set signal_layers {M1 M7}
 set clock_layers {M4 M7}
+set route_adjustment 0.25           ;# share of each layer's tracks that global routing leaves to pin access and vias
 
 # PLACEMENT
 set place_density 0.70

@@ -342,14 +342,13 @@ def check_keepouts(report, design, masters, settings, macros):
         box = (component[2], component[3], component[2] + master.width, component[3] + master.height)
         if any(overlaps(box, keepout) for keepout in boxes):
             intruders.append(name)
-    partial = [blockage for blockage in design.blockages if blockage[0] == "partial"]
-    expected_channels = 6 + 4
-    report.result("keep-outs", not intruders and len(partial) >= expected_channels,
-                  f"no cell within {halo} um of a macro, {len(partial)} pin channels held to "
-                  f"{settings['channel_density']}% density"
-                  if not intruders and len(partial) >= expected_channels
+    # The detailed placer treats a partial blockage as closed, so none may stand in the core.
+    blocked = [blockage for blockage in design.blockages]
+    report.result("keep-outs", not intruders and not blocked,
+                  f"no cell within {halo} um of a macro, no placement blockage"
+                  if not intruders and not blocked
                   else f"{len(intruders)} cells inside macro halos (first {intruders[:3]}), "
-                       f"{len(partial)} partial blockages")
+                       f"{len(blocked)} placement blockages")
 
 
 def layer_number(name):
