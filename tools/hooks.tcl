@@ -22,3 +22,19 @@ proc flow_trial_end {keep} {
         end_trial -undo
     }
 }
+
+# ROUTED REPAIR
+# laypnr's repair_routed_timing repairs on extracted parasitics, routes and extracts again, and takes back
+# a round that loses. Margins are in ps; the time limit in seconds holds for all of its routing.
+proc flow_repair_routed {rules setup_margin hold_margin time_limit} {
+    repair_routed_timing -extract_args [list -ext_model_file $rules] \
+        -setup_margin $setup_margin -hold_margin $hold_margin \
+        -route_args [list -droute_time_limit $time_limit]
+}
+
+# laypnr's finish_route mends the markers that a route left, and returns how many remain.
+proc flow_finish_route {} {
+    set left [finish_route]
+    puts "Finish route: $left markers left"
+    return $left
+}
