@@ -110,9 +110,15 @@ build/flow/6_2_detail_route.odb: $(call stamps,build/flow/6_1_global_route.odb f
 	$(call run_stage,flow/detail_route.tcl,6_2_detail_route)
 	@grep -h -E '^Detailed route:' $(LOGS)/6_2_detail_route.log
 
-build/flow/final.odb: $(call stamps,build/flow/6_2_detail_route.odb flow/finish.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)) $(STAMPS)/tools.sha
-	$(call run_stage,flow/finish.tcl,6_3_finish)
-	@grep -h -E '^(Detailed route|Stage route):' $(LOGS)/6_3_finish.log
+# The ECO stage repairs the routed database on extracted parasitics, on the detailed route's threads.
+build/flow/6_3_eco.odb: private THREADS := 8
+build/flow/6_3_eco.odb: $(call stamps,build/flow/6_2_detail_route.odb flow/eco.tcl $(FLOW_HOOKS) $(FLOW_COMMON) $(FLOW_SDC)) $(STAMPS)/tools.sha
+	$(call run_stage,flow/eco.tcl,6_3_eco)
+	@grep -h -E '^Finish route:' $(LOGS)/6_3_eco.log
+
+build/flow/final.odb: $(call stamps,build/flow/6_3_eco.odb flow/finish.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)) $(STAMPS)/tools.sha
+	$(call run_stage,flow/finish.tcl,6_4_finish)
+	@grep -h -E '^(Detailed route|Stage route):' $(LOGS)/6_4_finish.log
 
 build/flow/route.png: $(call stamps,build/flow/final.odb flow/picture.tcl)
 	STAGE=final PICTURE_OUT=$@ $(PICTURE) flow/picture.tcl > $(LOGS)/route_picture.log 2>&1 || (tail -20 $(LOGS)/route_picture.log; exit 1)
@@ -178,7 +184,7 @@ test:
 ci-flow: views place cts
 	$(MAKE) route || grep -q '^flow_route ' signoff/pending
 	if [ -f build/flow/final.odb ]; then \
-	    python3 scripts/check_route.py $(LOGS)/6_3_finish.log build/flow/reports/route_slack.rpt signoff/pending; \
+	    python3 scripts/check_route.py $(LOGS)/6_4_finish.log build/flow/reports/route_slack.rpt signoff/pending; \
 	fi
 
 # SIGN-OFF

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db build/flow/6_2_detail_route.odb
+read_db build/flow/6_3_eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/ppu_flow.sdc
 set_propagated_clock [all_clocks]
@@ -50,7 +50,8 @@ close $channel
 # The platform gives M8 and M9 no resistance, so they take the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+# The timer takes extracted parasitics only with -for_timing; without it the reports read bare wires.
+if {[catch {extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules} message]} {
     puts "Parasitics: extraction refused ($message), the reports use global route estimates"
     estimate_parasitics -global_routing
 } else {

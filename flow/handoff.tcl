@@ -47,8 +47,10 @@ if {$corner eq "ss"} {
 
 # PARASITICS
 # The typical extraction rules serve every corner.
+# The timer takes the parasitics back from the SPEF.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/ppu_top_$corner.spef
+read_spef $out/ppu_top_$corner.spef
 
 # TIMING MODEL
 write_timing_model -library_name ppu_top_$corner $out/ppu_top_$corner.lib
