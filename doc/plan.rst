@@ -376,10 +376,18 @@ the north edge, the TAP, memory test sequencer and scan ports at the south edge.
   about 9 um at the band's east end, through which every wire between the
   band and the east logic crowded (runs R08 and R09).
 * Each pin channel holds the wrapper's test multiplexer and controller, and room
-  for about five hold buffers on each input.
-* Signals route on M1 to M7. The supply grid is on M8 and M9 under a bump array
-  of 50 um pitch with VDD and VSS alternating. Straps on M5 and M6 reach the
-  macros' M4 supply pins.
+  for about five hold buffers on each input. The channels carry no placement
+  blockage. The detailed placer treats a partial blockage as closed, and with
+  the channels capped at 50% they stayed empty while rows of the band filled
+  completely, which left 41,900 detailed routing violations (runs R13 and R16).
+* Placement and global routing keep a quarter of each layer's tracks back for
+  pin access and vias, so that the global route fails where the detailed route
+  would.
+* Signals route on M1 to M7. M8 and M9 form a mesh of both nets (1.8 um straps
+  at 6 um pitch) under a bump array of 50 um pitch, with VDD and VSS alternating
+  along rows and columns. The kit prices M8 and M9 like M7, so wide, dense straps
+  there are what keeps the drop low. Straps on M5 and M6 reach the macros' M4
+  supply pins.
 * ``clk`` enters at the middle of the west edge, ``axi_clk`` at the north edge,
   and ``tap_tck`` at the south edge. The SRAM clock pins stay on the tree while
   it is built, each behind its own clock gate, so that each gate's branch is

@@ -2,12 +2,15 @@ Actinolite-PPU power checks
 ===========================
 
 The block takes its supply from a bump array at 50 um pitch directly above it.
-VDD and VSS alternate by column, the first column and the first row stand 25 um
-from the die origin, and each M9 strap of the grid runs under one bump column
-and carries that column's net. The sign-off command measures the power of the
-functional workload and the static IR drop at that power. We check three more
-things ourselves: the IR drop in the memory test, the power of each macro
-against the sheet, and the share of SLVT cells.
+The first column and the first row stand 25 um from the die origin, and VDD and
+VSS alternate along every row and every column, so that each net has a bump
+within 50 um of any point. M8 and M9 carry no signals and form a mesh of both
+nets: 1.8 um straps at 6 um pitch, one VDD and one VSS strap in each pitch. M7,
+M6 and M5 straps and the M1 and M2 rails take the current down to the cells. The
+sign-off command measures the power of the functional workload and the static IR
+drop at that power. We check three more things ourselves: the IR drop in the
+memory test, the power of each macro against the sheet, and the share of SLVT
+cells.
 
 ================== ============================================= =============================================
 Target             Check                                         Input (default)
@@ -55,72 +58,60 @@ simulator at the bench period of 0.7143 ns. The assumptions are:
   the sheet's clock energy (Actinolite-PPU specification, section Power). Wires
   are estimated from placement.
 
-Each rail is fed at its bumps, and each bump is a 2 um square on its M9 strap.
-A small square keeps the feed conservative. The bump positions are derived from
-the bump pitch and offset of the flow settings and from the die size, and the
-script stops when a bump column has no M9 strap of its own net under it. The
-platform gives M8 and M9 no resistance, so the values of the extraction rules
-are set for them. Static drop is linear in the current, so the worst drop at the
-measured power is multiplied by 1.25. It must not exceed 3% of 0.63 V, which is
-18.9 mV after scaling and 15.1 mV before.
+Each bump feeds the M9 straps of its own net that lie under a 16 um pad, at
+feed points 2 um apart along each strap. ``scripts/bump_sources.py`` derives
+them from the bump pitch, offset and pad of the flow settings and from the M9
+straps in the power grid stage's DEF, and stops when a bump has no strap of its
+net under its pad. The same points go into ``signoff/ppu.bumps.toml``, which the
+sign-off configuration includes (``make bumps`` writes it and ``make check``
+fails when the grid no longer matches it). The kit gives M8 and M9 no
+resistance, so they take M7's sheet resistance of 0.40 ohm a square. Static
+drop is linear in the current, so the worst drop at the measured power is
+multiplied by 1.25. It must not exceed 3% of 0.63 V, which is 18.9 mV after
+scaling and 15.1 mV before.
 
-The die is 247.2 um by 155.5 um, which places the bumps as follows.
+The die is 244.4 um by 153.6 um, which gives 15 bumps.
 
-====== ============================ ================ =====
-Net    Columns (x, um)              Rows (y, um)     Bumps
-====== ============================ ================ =====
-VDD    25, 125, 225                 25, 75, 125      9
-VSS    75, 175                      25, 75, 125      6
-====== ============================ ================ =====
+====== ===================================================== =====
+Net    Bumps (x, y in um)                                    Count
+====== ===================================================== =====
+VDD    (25, 25), (125, 25), (225, 25), (75, 75), (175, 75),  8
+       (25, 125), (125, 125), (225, 125)
+VSS    (75, 25), (175, 25), (25, 75), (125, 75), (225, 75),  7
+       (75, 125), (175, 125)
+====== ===================================================== =====
 
 Results
 ^^^^^^^
 
-The run below used the placed database of the current flow (``4_place``, 98,745
-cells and 23 macros, no clock tree yet) and the committed RTL and bench, which
-match that database (21,355 of its 21,366 registers have a signal of the same
-name in the dump). ``POWER_BENCH_FILES`` selects the sources of the dumps, by
-default those of the working tree.
+The run below used the routed database of run R16 (102,196 cells and 23 macros)
+and the committed RTL and bench. 19,671 registers took the rate of their RTL
+signal and 10 (the lockup latches and synchronizer stages) the mean rate.
 
 ===== ====== ====== ======== ========= ==== ======= ======== ======= =======
 Group Macros Cycles Power mW Macros mW Rail Drop mV x1.25 mV Percent Verdict
 ===== ====== ====== ======== ========= ==== ======= ======== ======= =======
-1     14     323    47.43    18.46     VDD  21.79   27.24    4.32    fail
-1     14     323    47.43    18.46     VSS  27.65   34.57    5.49    fail
-2     9      1,283  42.83    14.41     VDD  19.50   24.37    3.87    fail
-2     9      1,283  42.83    14.41     VSS  25.88   32.36    5.14    fail
+1     14     322    54.68    18.45     VDD  8.60    10.74    1.71    pass
+1     14     322    54.68    18.45     VSS  9.91    12.38    1.97    pass
+2     9      1,282  49.66    14.40     VDD  7.67    9.59     1.52    pass
+2     9      1,282  49.66    14.40     VSS  9.20    11.50    1.83    pass
 ===== ====== ====== ======== ========= ==== ======= ======== ======= =======
 
-The memory test fails the limit on both rails. The worst pins of the first
-group are on syndrome banks 5 and 7, whose M4 supply pins are reached only by
-the M5 straps. The target took about 50 s with 4 threads (10 s of simulation,
-18 s for the activity and 17 s in the layout tool).
+The worst pins are clock buffers in the band near syndrome banks 5 and 6. On
+run R13's grid (one 1.6 um M9 strap a net every 100 um, VDD and VSS in
+alternate columns) the same check gave 26.5 mV on VDD and 33.6 mV on VSS in the
+first group, and most of the drop lay in M8 and M9.
 
-We ran three variations on the first group to find where the drop comes from:
-
-* With the dumped rates of all registers and inputs set to zero the first group
-  still draws 45.49 mW. Its power is set by the clocked registers and the
-  macros, not by the activity assumptions.
-* With every M9 strap fed along its whole length instead of at the bumps, the
-  worst drop is still 16.49 mV on VDD and 18.37 mV on VSS. Most of the drop is
-  in the grid below M8, so more bumps alone will not meet the limit.
-* A 10 um bump square lowers the worst drop to 20.11 mV on VDD and 24.72 mV on
-  VSS.
-
-Note that the 2.4% sign-off limit at the trial-phase power allows 15.1 mV. The
-grid already gives 21.8 mV and 27.7 mV at the memory test's power, so the
-functional IR check is likely to fail as well unless the lower grid is
-strengthened.
+The feed points were seen to fail as they should: on R13's layout the script
+stops at the VSS bump at (25, 75), which has no VSS strap under it.
 
 Not covered by this run:
 
-* The clock tree is not in the placed database, so its buffers are missing from
-  the power. On the routed database the drop will be higher.
 * The stages of the memory test start and done synchronizers and the scan
-  lockup latches (11 cells) have no signal in the dump, and ran at the mean rate
+  lockup latches (10 cells) have no signal in the dump, and ran at the mean rate
   of all registers.
-* Seven scan lockup latches are not connected to either rail in the placed
-  database, so they draw no current in the analysis.
+* The drop is static. Current density is not judged, since the kit states no
+  limits for it.
 
 Macro power against the sheet
 -----------------------------
@@ -181,7 +172,7 @@ cell (``_L``, ``_R`` and ``_SL``). Macros, taps, fill and decap cells are
 counted apart and left out, as the sign-off placement figures leave them out of
 ``placed_cells``. A cell that is none of these fails the check.
 
-On the placed database the share is 4.4%: 10,603 LVT, 83,774 RVT and 4,368
-SLVT cells out of 98,745, besides 23 macros and 5,940 taps. With the limit
-lowered to 4% the check fails, and a DEF whose components stop short of the
-declared count fails as unreadable.
+On the routed database of run R16 the share is 6.6%: 9,661 LVT, 85,780 RVT and
+6,755 SLVT cells out of 102,196. With the limit lowered to 4% the check fails,
+and a DEF whose components stop short of the declared count fails as
+unreadable.

@@ -22,6 +22,9 @@ R12   e9cf5ed      gl. route 100,945          -56.3     -0.82      --        0  
 R13   e9cf5ed      det.route 100,173          -31.3 so  -0.31 so   +7.8 so   0          41,900 36,690 core
 R14   e9cf5ed      gl. route 100,584          -391.7    -318.9     -18.9     1 place    --     36,690 core
 T1    e9cf5ed      gl. route 86,167 (tree)    -394.5    --         -59.2     1,220 pl.  --     35,840 core
+R16a  e9cf5ed      gl. route 97,857 (tree)    -133.7    --         --        --         --     36,690 core
+R16b  e9cf5ed      placement --               --        --         --        --         --     36,690 core
+R16   e9cf5ed      finish    102,196          +4.1      0          +13.6     0          0      36,690 core
 ===== ============ ========= ================ ========= ========== ========= ========== ====== ============
 
 Records: ``r01_lanes.rst``, ``r02_first_place.rst``, ``r03_place_repair.rst``,
@@ -38,6 +41,12 @@ the first whole sign-off run, and a try at more room that lost timing. T1
 (``t1_clock_gating.rst``) is a trial of inferred clock gates outside the flow.
 The committed flow reproduces R13 up to the route, with the fences dropped and
 fill of every threshold voltage.
+R16 (``r16_open_channels.rst``) opens the pin channels to cells, keeps a
+quarter of the tracks back in placement and global routing, and brings the M8
+and M9 mesh and the ECO stage: the first clean detailed route. R16a (track
+share alone) and R16b (band strips capped, which failed to legalize) were its
+trials. R16's figures are the flow's, extracted; the sign-off run's are in the
+record.
 R10 to R12 (``r10_r12_global_route.rst``) bring in the RTL path fixes and move 
 the bank field flush with the east edge: -280.0, -159.8 and -56.3 ps. R10 ran
 on ``e9cf5ed`` before its memory test change (``*``).
