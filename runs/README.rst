@@ -46,7 +46,8 @@ quarter of the tracks back in placement and global routing, and brings the M8
 and M9 mesh and the ECO stage: the first clean detailed route. R16a (track
 share alone) and R16b (band strips capped, which failed to legalize) were its
 trials. R16's figures are the flow's, extracted; the sign-off run's are in the
-record.
+record. ``r16_clean_signoff.txt`` holds the ``make signoff`` of a clean
+checkout of ``4d0a183``: SIGNOFF PASS, and every own check passed.
 R10 to R12 (``r10_r12_global_route.rst``) bring in the RTL path fixes and move 
 the bank field flush with the east edge: -280.0, -159.8 and -56.3 ps. R10 ran
 on ``e9cf5ed`` before its memory test change (``*``).
