@@ -97,9 +97,11 @@ from the design review (Design review).
      - Rules
      - Review rows
    * - ``+test=workload``
-     - Loads the tables, sends work0 to work7 back to back with each
+     - Loads the tables, sends work0 to work8 back to back with each
        ``sin_sos`` exactly 9,216 cycles after the one before, and checks every
-       sector. Prints the workload figures.
+       sector. Prints the workload figures. work8 is the peak sector, with 64
+       unsatisfied checks spread over all eight rows, and it spends the whole
+       budget of 128 trials without a fix.
      - Interface, West and East edges, Register map. Specification, Sector
        timeline and Processing.
      - R1
@@ -212,19 +214,25 @@ Figures
 Figure                       Run          Meaning
 ============================ ============ ================================================
 ``lanes``                    workload     ``ID[7:0]``
-``trials``                   workload     largest ``LAST[31:20]`` over the eight sectors
-``process_cycles``           workload     largest ``TIMING[31:16]`` over the eight sectors
+``trials``                   workload     largest ``LAST[31:20]`` over the nine sectors
+``process_cycles``           workload     largest ``TIMING[31:16]`` over the nine sectors
 ``latency_cycles``           workload     measured latency, and the run fails unless every
                                           sector's is 9,216
-``trial_start_ns``           workload     time of the last input beat of the sector with 64
-                                          unsatisfied checks plus ``TIMING[15:0]`` periods
+``trial_start_ns``           workload     time of the last input beat of the peak sector plus
+                                          ``TIMING[15:0]`` periods. The peak sector is the one
+                                          with 64 unsatisfied checks that runs the most trials
 ``trial_end_ns``             workload     the same with ``TIMING[31:16]``
+``trial_window_cycles``      workload     ``TIMING[31:16]`` less ``TIMING[15:0]`` of the peak
+                                          sector
+``trial_window_trials``      workload     ``LAST[31:20]`` of the peak sector
 ``row64_process_cycles``     directed     ``TIMING[31:16]`` of row64
 ``mbist_cycles``             mbist        ``clk`` cycles with STATUS.MBIST high, which must
                                           be between 5,000 and 6,000
 ============================ ============ ================================================
 
 The trial window gives the power analysis its trial phase, with every lane busy.
+Its sector runs all 128 trials, so the window holds the longest trial phase
+that the specification allows for 64 unsatisfied checks.
 
 Notes
 -----

@@ -305,6 +305,17 @@ def case_row64(builder, rng):
     return hard, rel, result
 
 
+def case_peak64(builder, rng):
+    target = rng.sample(range(model.ROWS * CIRCULANT), 64)
+    hard = builder.codeword(rng) ^ builder.solve_syndrome(target)
+    rel = builder.reliability(rng)
+    result = builder.run(hard, rel)
+    require(result.initial_u == 64 and len({c // CIRCULANT for c in result.unsat}) == model.ROWS,
+            "peak64: syndrome is not 64 checks over every row")
+    require(not result.fixed and result.trials == builder.budget, "peak64: fixed or budget not used")
+    return hard, rel, result
+
+
 def case_beat42(builder, rng):
     code = builder.code
     shared = sorted(set(code.column_rows[0]) & set(code.column_rows[1]))
@@ -466,6 +477,7 @@ CASES = [
     ("work5", work_case("pair")),
     ("work6", work_case("shared")),
     ("work7", work_case("unfixable", 10)),
+    ("work8", case_peak64),
     ("cluster", case_cluster),
     ("chain", case_chain),
     ("bank_share", case_bank_share),

@@ -179,7 +179,10 @@ def test_case_properties():
     assert expected["exact64"].initial_u == 64 and expected["exact64"].trials > 0
     assert expected["over64"].initial_u > 64 and expected["over64"].trials == 0
     assert expected["row64"].initial_u == 64 and len({c // 512 for c in expected["row64"].unsat}) == 1
-    assert sum(expected[f"work{i}"].initial_u == 64 for i in range(8)) == 1
+    assert sum(expected[f"work{i}"].initial_u == 64 for i in range(9)) == 2
+    peak = expected["work8"]
+    assert peak.initial_u == 64 and not peak.fixed and peak.trials == 32 * lanes
+    assert len({c // 512 for c in peak.unsat}) == 8
     shared = expected["bank_share"]
     assert shared.fixed and all(len(t.ranks) == 2 for t in shared.log if t.decision != "reject")
 
