@@ -202,47 +202,32 @@ def find_macros(signals, scope, views, masters):
     return found
 
 
-# ACTIVITY IN THE MEMORY TEST
-def activity(args):
-    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-    from macro_views import MACROS
+def read_window(path):
+    if not os.path.isfile(path):
+        raise DumpError("no bench log %s" % path)
+    figures = dict(re.findall(r"^FIGURE (\w+) (\S+)$", open(path).read(), re.M))
+    try:
+        start, end = float(figures["trial_start_ns"]), float(figures["trial_end_ns"])
+    except (KeyError, ValueError):
+        raise DumpError("%s: no FIGURE trial_start_ns and trial_end_ns" % path)
+    if not end > start:
+        raise DumpError("%s: the trial phase ends at %s ns, before it starts at %s ns" % (path, end, start))
+    return start, end
 
-    signals, unit_ps = read_header(args.vcd)
-    macros = find_macros(signals, args.scope, args.views, MACROS)
-    if not macros:
-        raise DumpError("no macro found under %s in %s" % (args.scope, args.vcd))
 
-    # The controller of each macro is busy while its March test runs. Macros that start on the same
-    # cycle form a group, and the group peaks while all of them are still busy.
-    clock = find_code(signals, "%s.%s" % (args.scope, args.clock))
-    busy = {}
-    for instance in macros:
-        wrapper = instance.rpartition(".")[0]
-        busy[instance] = find_code(signals, "%s.%s.%s" % (args.scope, wrapper, args.busy))
-    _, changes, end_time = scan(args.vcd, {}, [], track=set(busy.values()) | {clock})
-    edges = rising_times(changes[clock])
-    starts = {}
-    for instance, code in busy.items():
-        runs = high_intervals(changes[code], end_time)
-        if not runs:
-            raise DumpError("the memory test of %s never ran in %s" % (instance, args.vcd))
-        starts.setdefault(runs[0][0], []).append((instance, runs[0][1]))
-    groups = []
-    for start in sorted(starts):
-        members = sorted(starts[start])
-        end = min(finish for _, finish in members)
-        cycles = sum(1 for edge in edges if start <= edge < end)
-        if cycles < args.min_cycles:
-            raise DumpError("group starting at %d ps holds all its macros for only %d cycles" % (start * unit_ps, cycles))
-        groups.append({"start_ns": start * unit_ps / 1e3, "end_ns": end * unit_ps / 1e3, "cycles": cycles,
-                       "window": (start, end), "macros": [name for name, _ in members]})
-
-    # Toggles of every bit inside each group's window.
+# ACTIVITY TABLES
+def write_tables(args, signals, macros, groups, clocks):
+    """One table of toggle rates for each group's window. With clocks == "bound" every clock pin of a
+    macro in the group toggles on every cycle and the other macros stand still; with "dump" the macro
+    clock pins take their rates from the dump like every other pin."""
     wanted = {}
     for code, entries in signals.items():
         if any(signal.name.startswith(args.scope + ".") for signal in entries):
             wanted[code] = entries[0].width
-    counts, _, _ = scan(args.vcd, wanted, [group["window"] for group in groups])
+    counts, _, last = scan(args.vcd, wanted, [group["window"] for group in groups])
+    for group in groups:
+        if last < group["window"][1]:
+            raise DumpError("the dump ends inside the window of %s" % group["name"])
 
     os.makedirs(args.out, exist_ok=True)
     prefix = args.scope + "."
@@ -278,19 +263,89 @@ def activity(args):
                         else:
                             handle.write("signal\t%s\t%.6f\n" % (name, rate))
                         rows += 1
-            # Bound for the grid: every test port of a running macro is clocked on every cycle, and the
-            # macros of the other group stand still.
             for instance, (clock_pins, _) in sorted(macros.items()):
                 for pin in clock_pins:
-                    rate = 2.0 if instance in group["macros"] else 0.0
+                    if clocks == "bound":
+                        rate = 2.0 if instance in group["macros"] else 0.0
+                    else:
+                        rate = measured.get("%s/%s" % (instance, pin))
+                        if rate is None:
+                            raise DumpError("clock pin %s/%s is not in the dump" % (instance, pin))
                     handle.write("clock\t%s/%s\t%.6f\n" % (instance, pin, rate))
-        summary.append({"group": index, "start_ns": round(group["start_ns"], 3), "end_ns": round(group["end_ns"], 3),
-                        "cycles": cycles, "macros": group["macros"], "bits": rows,
+        summary.append({"group": index, "name": group["name"], "start_ns": round(group["start_ns"], 3),
+                        "end_ns": round(group["end_ns"], 3), "cycles": cycles, "macros": group["macros"],
+                        "bits": rows, "clocks": clocks,
                         "measured_clock_duty": {pin: round(rate / 2, 4) for pin, rate in sorted(measured.items())}})
-        print("group %d: %d macros, %.1f to %.1f ns, %d cycles, %d bits" %
-              (index, len(group["macros"]), group["start_ns"], group["end_ns"], cycles, rows))
+        print("%s: %d macros, %.1f to %.1f ns, %d cycles, %d bits, macro clocks %s" %
+              (group["name"], len(group["macros"]), group["start_ns"], group["end_ns"], cycles, rows,
+               "at the bound" if clocks == "bound" else "from the dump"))
     with open(os.path.join(args.out, "groups.json"), "w") as handle:
         json.dump(summary, handle, indent=1)
+
+
+def clock_edges(signals, args, end_code=()):
+    clock = find_code(signals, "%s.%s" % (args.scope, args.clock))
+    _, changes, end_time = scan(args.vcd, {}, [], track={clock} | set(end_code))
+    return rising_times(changes[clock]), changes, end_time
+
+
+# ACTIVITY IN THE MEMORY TEST
+def activity(args):
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    from macro_views import MACROS
+
+    signals, unit_ps = read_header(args.vcd)
+    macros = find_macros(signals, args.scope, args.views, MACROS)
+    if not macros:
+        raise DumpError("no macro found under %s in %s" % (args.scope, args.vcd))
+
+    # The controller of each macro is busy while its March test runs. Macros that start on the same
+    # cycle form a group, and the group peaks while all of them are still busy.
+    busy = {}
+    for instance in macros:
+        wrapper = instance.rpartition(".")[0]
+        busy[instance] = find_code(signals, "%s.%s.%s" % (args.scope, wrapper, args.busy))
+    edges, changes, end_time = clock_edges(signals, args, set(busy.values()))
+    starts = {}
+    for instance, code in busy.items():
+        runs = high_intervals(changes[code], end_time)
+        if not runs:
+            raise DumpError("the memory test of %s never ran in %s" % (instance, args.vcd))
+        starts.setdefault(runs[0][0], []).append((instance, runs[0][1]))
+    groups = []
+    for start in sorted(starts):
+        members = sorted(starts[start])
+        end = min(finish for _, finish in members)
+        cycles = sum(1 for edge in edges if start <= edge < end)
+        if cycles < args.min_cycles:
+            raise DumpError("group starting at %d ps holds all its macros for only %d cycles" % (start * unit_ps, cycles))
+        groups.append({"name": "group %d" % (len(groups) + 1), "start_ns": start * unit_ps / 1e3,
+                       "end_ns": end * unit_ps / 1e3, "cycles": cycles, "window": (start, end),
+                       "macros": [name for name, _ in members]})
+    write_tables(args, signals, macros, groups, args.clocks)
+    return 0
+
+
+# ACTIVITY IN THE TRIAL PHASE
+def window(args):
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    from macro_views import MACROS
+
+    start_ns, end_ns = read_window(args.log)
+    signals, unit_ps = read_header(args.vcd)
+    macros = find_macros(signals, args.scope, args.views, MACROS)
+    if not macros:
+        raise DumpError("no macro found under %s in %s" % (args.scope, args.vcd))
+    start, end = round(start_ns * 1e3 / unit_ps), round(end_ns * 1e3 / unit_ps)
+    edges, _, end_time = clock_edges(signals, args)
+    if end_time < end:
+        raise DumpError("the dump ends at %d ps, inside the trial phase" % (end_time * unit_ps))
+    cycles = sum(1 for edge in edges if start <= edge < end)
+    if cycles < args.min_cycles:
+        raise DumpError("the trial phase holds only %d cycles" % cycles)
+    group = {"name": "trial phase", "start_ns": start_ns, "end_ns": end_ns, "cycles": cycles,
+             "window": (start, end), "macros": sorted(macros)}
+    write_tables(args, signals, macros, [group], "dump")
     return 0
 
 
@@ -335,7 +390,7 @@ def judge(args):
         groups = json.load(handle)
     if not groups:
         raise DumpError("no group in %s" % args.dir)
-    done = os.path.join(args.dir, "grid.done")
+    done = os.path.join(args.dir, "analysis.done")
     if not os.path.isfile(done):
         raise DumpError("the grid analysis did not finish (no %s)" % done)
     failed = False
@@ -366,6 +421,41 @@ def judge(args):
     return 1 if failed else 0
 
 
+def read_groups(folder):
+    path = os.path.join(folder, "groups.json")
+    if not os.path.isfile(path):
+        raise DumpError("no activity summary %s" % path)
+    with open(path) as handle:
+        groups = json.load(handle)
+    if not groups:
+        raise DumpError("no group in %s" % folder)
+    if not os.path.isfile(os.path.join(folder, "analysis.done")):
+        raise DumpError("the power analysis in %s did not finish" % folder)
+    return [(group, read_power(os.path.join(folder, "power_group%d.tsv" % group["group"]))) for group in groups]
+
+
+def peak(args):
+    functional = read_groups(args.func)
+    if len(functional) != 1:
+        raise DumpError("%s holds %d windows, expected the trial phase alone" % (args.func, len(functional)))
+    trial, trial_power = functional[0]
+    limit = trial_power["total"]
+    print("%-12s %6s %7s %9s %9s %9s  verdict" % ("window", "macros", "cycles", "total_mW", "macro_mW", "of_peak"))
+    print("%-12s %6d %7d %9.2f %9.2f %8.1f%%  reference" % (trial["name"], len(trial["macros"]), trial["cycles"],
+                                                           limit * 1e3, trial_power["macro"] * 1e3, 100.0))
+    failed = False
+    for group, power in read_groups(args.mbist):
+        if group.get("clocks") != "dump":
+            raise DumpError("%s: the macro clocks of %s are not from the dump" % (args.mbist, group["name"]))
+        share = 100 * power["total"] / limit
+        verdict = "pass" if power["total"] <= limit else "FAIL"
+        failed |= verdict == "FAIL"
+        print("%-12s %6d %7d %9.2f %9.2f %8.1f%%  %s" % (group["name"], len(group["macros"]), group["cycles"],
+                                                        power["total"] * 1e3, power["macro"] * 1e3, share, verdict))
+    print("limit: every memory test group at or below the trial-phase power")
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -377,6 +467,18 @@ def main():
     step.add_argument("--clock", default="clk")
     step.add_argument("--busy", default="bist_busy")
     step.add_argument("--min-cycles", type=int, default=100)
+    step.add_argument("--clocks", choices=("bound", "dump"), default="bound")
+    step = commands.add_parser("window")
+    step.add_argument("--vcd", required=True)
+    step.add_argument("--log", required=True)
+    step.add_argument("--views", required=True)
+    step.add_argument("--out", required=True)
+    step.add_argument("--scope", default="ppu_tb.dut")
+    step.add_argument("--clock", default="clk")
+    step.add_argument("--min-cycles", type=int, default=100)
+    step = commands.add_parser("peak")
+    step.add_argument("--func", required=True)
+    step.add_argument("--mbist", required=True)
     step = commands.add_parser("judge")
     step.add_argument("--dir", required=True)
     step.add_argument("--supply", type=float, required=True)
@@ -384,7 +486,7 @@ def main():
     step.add_argument("--limit", type=float, required=True)
     args = parser.parse_args()
     try:
-        return activity(args) if args.command == "activity" else judge(args)
+        return {"activity": activity, "window": window, "peak": peak, "judge": judge}[args.command](args)
     except (DumpError, OSError, json.JSONDecodeError) as error:
         print("ir_mbist: %s" % error, file=sys.stderr)
         return 2

@@ -28,7 +28,7 @@ foreach master $sram_masters {
     read_lef $platform/lef/$master.lef
 }
 read_db $::env(POWER_DB)
-read_sdc constraints/ppu_mbist.sdc
+read_sdc $::env(POWER_SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
@@ -39,9 +39,12 @@ set_layer_rc -layer M9 -resistance 1.0025e-2
 
 # BUMPS
 # scripts/bump_sources.py writes the feed points of each net's bumps on its M9 straps.
-foreach net_name {VDD VSS} {
-    if {![file exists $work/bumps_$net_name.loc]} {
-        error "no feed points of $net_name in $work"
+set grid $::env(POWER_GRID)
+if {$grid} {
+    foreach net_name {VDD VSS} {
+        if {![file exists $work/bumps_$net_name.loc]} {
+            error "no feed points of $net_name in $work"
+        }
     }
 }
 
@@ -154,6 +157,10 @@ while {[file exists $work/group$group.tsv]} {
               $group [expr {$total * 1e3}] [expr {$macro * 1e3}] [llength $matched] [llength $unmatched]]
 
     # IR DROP
+    if {!$grid} {
+        incr group
+        continue
+    }
     foreach net_name {VDD VSS} {
         set voltages $work/voltage_group${group}_$net_name.csv
         file delete $voltages
@@ -165,6 +172,6 @@ while {[file exists $work/group$group.tsv]} {
 if {$group == 1} {
     error "no activity table in $work"
 }
-set done [open $work/grid.done w]
+set done [open $work/analysis.done w]
 puts $done [expr {$group - 1}]
 close $done

@@ -5,7 +5,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from ir_mbist import DumpError, find_code, find_macros, read_header, scan  # noqa: E402
+from ir_mbist import DumpError, find_code, find_macros, read_header, read_window, scan  # noqa: E402
 from macro_views import MACROS  # noqa: E402
 
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
@@ -32,19 +32,6 @@ def read_instances(path):
         except ValueError:
             raise DumpError("%s:%d: not read: %s" % (path, number, line))
     return rows
-
-
-def read_window(path):
-    if not os.path.isfile(path):
-        raise DumpError("no bench log %s" % path)
-    figures = dict(re.findall(r"^FIGURE (\w+) (\S+)$", open(path).read(), re.M))
-    try:
-        start, end = float(figures["trial_start_ns"]), float(figures["trial_end_ns"])
-    except (KeyError, ValueError):
-        raise DumpError("%s: no FIGURE trial_start_ns and trial_end_ns" % path)
-    if not end > start:
-        raise DumpError("%s: the trial phase ends at %s ns, before it starts at %s ns" % (path, end, start))
-    return start, end
 
 
 def pin_energy(path):
