@@ -100,8 +100,9 @@ from the design review (Design review).
      - Loads the tables, sends work0 to work8 back to back with each
        ``sin_sos`` exactly 9,216 cycles after the one before, and checks every
        sector. Prints the workload figures. work8 is the peak sector, with 64
-       unsatisfied checks spread over all eight rows, and it spends the whole
-       budget of 128 trials without a fix.
+       unsatisfied checks over all eight rows (two three-error cycles and 13
+       single errors). It commits 13 single flips, spends the whole budget of
+       128 trials without a fix, and undoes every commit.
      - Interface, West and East edges, Register map. Specification, Sector
        timeline and Processing.
      - R1

@@ -306,13 +306,14 @@ def case_row64(builder, rng):
 
 
 def case_peak64(builder, rng):
-    target = rng.sample(range(model.ROWS * CIRCULANT), 64)
-    hard = builder.codeword(rng) ^ builder.solve_syndrome(target)
-    rel = builder.reliability(rng)
+    taken = set()
+    errors = builder.six_cycle_triple(rng, taken) + builder.six_cycle_triple(rng, taken)
+    errors += builder.isolated(rng, 13, taken)
+    hard, rel = builder.sector(rng, errors)
     result = builder.run(hard, rel)
-    require(result.initial_u == 64 and len({c // CIRCULANT for c in result.unsat}) == model.ROWS,
-            "peak64: syndrome is not 64 checks over every row")
-    require(not result.fixed and result.trials == builder.budget, "peak64: fixed or budget not used")
+    require(result.initial_u == 64, "peak64: U is not 64")
+    require(builder.unfixable(result, hard), "peak64: fixed or budget not used")
+    require(len(result.flip_log) > 1, "peak64: nothing to undo")
     return hard, rel, result
 
 

@@ -182,7 +182,7 @@ def test_case_properties():
     assert sum(expected[f"work{i}"].initial_u == 64 for i in range(9)) == 2
     peak = expected["work8"]
     assert peak.initial_u == 64 and not peak.fixed and peak.trials == 32 * lanes
-    assert len({c // 512 for c in peak.unsat}) == 8
+    assert len({c // 512 for c in peak.unsat}) == 8 and len(peak.flip_log) > 1
     shared = expected["bank_share"]
     assert shared.fixed and all(len(t.ranks) == 2 for t in shared.log if t.decision != "reject")
 
