@@ -143,18 +143,23 @@ build/flow/place.png: $(call stamps,build/flow/4_place.odb flow/picture.tcl)
 	STAGE=4_place PICTURE_OUT=$@ $(PICTURE) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
 
 # HAND-OFF VIEWS
-# One session a corner for the timing models and parasitics; the first also writes the abstract, the
-# netlist and the constraints of every mode.
+# One session a corner for the timing models and parasitics; the slow one also writes the abstract and
+# the netlist. The constraints of each mode are written in a session of their own on the slow parasitics.
 HANDOFF := build/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ppu_top_$(corner).lib)
+HANDOFF_SDCS := $(foreach mode,$(MODES),$(HANDOFF)/ppu_top_$(mode).sdc)
 
-handoff: $(HANDOFF_LIBS) $(HANDOFF)/ppu_top.gds
+handoff: $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF)/ppu_top.gds $(HANDOFF_DESCRIPTIONS)
 
 $(HANDOFF)/ppu_top_%.lib: $(call stamps,build/flow/final.odb flow/handoff.tcl $(FLOW_SDC) constraints/ppu_func.sdc) $(VIEWS) $(STAMPS)/tools.sha
 	@mkdir -p $(HANDOFF) $(LOGS)
 	CORNER=$* $(PNR) flow/handoff.tcl > $(LOGS)/handoff_$*.log 2>&1 || (tail -20 $(LOGS)/handoff_$*.log; exit 1)
 	@tail -1 $(LOGS)/handoff_$*.log
+
+$(HANDOFF)/ppu_top_%.sdc: $(HANDOFF)/ppu_top_ss.lib $(call stamps,flow/handoff_sdc.tcl $(FLOW_SDC) constraints/ppu_%.sdc)
+	MODE=$* $(PNR) flow/handoff_sdc.tcl > $(LOGS)/handoff_$*_sdc.log 2>&1 || (tail -20 $(LOGS)/handoff_$*_sdc.log; exit 1)
+	@tail -1 $(LOGS)/handoff_$*_sdc.log
 
 $(HANDOFF)/ppu_top.gds: build/flow/final.gds
 	@mkdir -p $(HANDOFF)
@@ -191,16 +196,18 @@ ci-flow: views place cts
 # The level from the RTL to GDS and the hand-off views, then the sign-off command and the project's own
 # checks. Every part runs, and the target fails if any of them failed.
 SIGNOFF_OUT := build/signoff/ppu
+SIGNOFF_FLAGS ?=                        # --record writes runs/signoff.csv from this run
 
 signoff:
 	@status=0; \
 	$(MAKE) gds handoff views || status=1; \
-	signoff run signoff/ppu.toml -j 4 --out $(SIGNOFF_OUT) > build/signoff.log 2>&1 || status=1; \
+	signoff run signoff/ppu.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff.log 2>&1 || status=1; \
 	tail -1 build/signoff.log; \
 	$(MAKE) check || status=1; \
 	$(MAKE) netsim || status=1; \
 	$(MAKE) check-vt || status=1; \
 	$(MAKE) ir-mbist || status=1; \
+	$(MAKE) mbist-peak || status=1; \
 	$(MAKE) macro-power SIGNOFF_POWER_TSV=$(SIGNOFF_OUT)/power/instances.tsv || status=1; \
 	$(MAKE) equiv || status=1; \
 	exit $$status

@@ -1,5 +1,9 @@
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing models are written without input drivers (ppu_port_drivers 0), since a driving
+# cell would count into every arc of the model.
+if {![info exists ::ppu_port_drivers] || $::ppu_port_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10.0 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers once the tree is built.

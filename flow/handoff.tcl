@@ -23,34 +23,27 @@ foreach memory {fakeram_256x64 fakeregfile_32x46 fakeram7_128x64 fakeram7_256x32
 
 read_db build/flow/final.odb
 
-# CONSTRAINTS
-# The functional constraints with ideal input drivers, since a driving cell would count into every arc
-# of the model.
-read_sdc constraints/ppu_func.sdc
-set_drive 0 [all_inputs]
+# PARASITICS
+# The kit has one set of extraction rules, which every corner uses, as in sign-off.
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-
-# VIEWS OF THE FIRST SESSION
-if {$corner eq "ss"} {
-    write_abstract_lef $out/ppu_top.lef
-    write_verilog $out/ppu_top.v
-    foreach mode {func shift capture mbist} {
-        read_sdc constraints/ppu_$mode.sdc
-        write_sdc $out/ppu_top_$mode.sdc
-    }
-    # The functional constraints again, which the later commands of each mode replace.
-    read_sdc constraints/ppu_func.sdc
-    set_drive 0 [all_inputs]
-}
-
-# PARASITICS
-# The typical extraction rules serve every corner.
-# The timer takes the parasitics back from the SPEF.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/ppu_top_$corner.spef
 read_spef $out/ppu_top_$corner.spef
+
+if {$corner eq "ss"} {
+    write_abstract_lef $out/ppu_top.lef
+    write_verilog $out/ppu_top.v
+}
+
+# CONSTRAINTS
+# The functional constraints on the built tree, without the input driving cells, since a driving cell
+# would count into every arc of the model.
+set ::clock_tree_built 1
+set ::ppu_port_drivers 0
+read_sdc constraints/ppu_func.sdc
+set_propagated_clock [all_clocks]
 
 # TIMING MODEL
 write_timing_model -library_name ppu_top_$corner $out/ppu_top_$corner.lib

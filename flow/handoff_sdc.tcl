@@ -1,0 +1,28 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/settings.tcl
+set_thread_count $::env(THREADS)
+set mode $::env(MODE)
+set out build/handoff
+
+# LIBRARIES
+foreach vt {LVT RVT SLVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach memory {fakeram_256x64 fakeregfile_32x46 fakeram7_128x64 fakeram7_256x32} {
+    read_liberty build/views/$memory.lib
+}
+read_db build/flow/final.odb
+read_spef $out/ppu_top_ss.spef
+
+# CONSTRAINTS OF THE MODE
+# Read on the built tree, so that each port budget is written against its reference register.
+set ::clock_tree_built 1
+read_sdc constraints/ppu_$mode.sdc
+set_propagated_clock [all_clocks]
+write_sdc $out/ppu_top_$mode.sdc
+
+puts "Hand-off views: constraints of mode $mode written to $out"
