@@ -6,7 +6,8 @@ concrete cases through it: area and pin counts against the floorplan, timing
 budgets across boundaries and corners, clock and power plans, and the design's
 own hazards. Each finding that held is one row below, with its fix in the
 specification and the test or run that covers it. A second pass over the plan
-added rows S1 to S4.
+added rows S1 to S4, and a read of the first sign-off records added rows S5
+to S7.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +158,39 @@ added rows S1 to S4.
      - The register file model returns unknown data and stops the simulation
        on such a collision. Every bench run hit it before the fix (first in
        ``g_syn[1]``, word 15, 6.1 us into each run).
+   * - S5
+     - The power for the IR limit came from the trial phase of work4, which is
+       fixed after 16 trials in 105 cycles, so the trial phase of a 64-check
+       sector that runs all 128 trials was never judged.
+     - high
+     - The workload holds work8, with 64 unsatisfied checks over every row,
+       13 commits, all 128 trials and the undo. The trial window is the phase
+       of the 64-check sector with the most trials, and the bench prints its
+       length in cycles and trials.
+     - Bench run ``workload`` (625 cycles, 128 trials); whole sign-off run
+       (power and IR drop).
+   * - S6
+     - Nothing checked that the staggered start keeps the memory test below
+       the functional peak. The first group clocks six reliability banks and
+       eight syndrome banks while the whole core stays clocked.
+     - high
+     - None in this release. The check ``make mbist-peak`` shows both groups
+       11 mW above the trial phase, and no grouping that ends within 6,000
+       cycles can close that gap, since at least six reliability banks must
+       run together. The fix that reaches the cause is a clock gate on the
+       core units that are idle during the test.
+     - ``make mbist-peak`` (fails, listed as a miss)
+   * - S7
+     - In shift, ``scan_en`` opens the macro clock gates while chain data
+       drives the enables, so every macro is accessed at random and a
+       syndrome bank can read and write one word on one edge.
+     - medium
+     - Kept, with the rule in the specification (Test, Scan): nothing is
+       captured in shift, macro contents are lost in scan test, and the
+       flops that take macro read data are masked after a capture. Macro
+       power in shift is at most 3.8 mW.
+     - Scan shift simulation on the routed netlist (every chain shifts with
+       the macros accessed)
 
 Changes made after the review
 -----------------------------

@@ -310,6 +310,25 @@ are forced on during capture, and whether the core and AXI resets are held
 released during capture or follow their ports. In shift, the gates are open
 (``scan_en``) and the resets are held released.
 
+The macros are not held in shift. ``scan_en`` opens every macro clock gate,
+and the access enables, addresses and write data come from chain flops, so each
+macro is read and written at random on every shift cycle, and a syndrome bank
+can read and write one word on one edge. We keep this for these reasons:
+
+* No flop captures anything in shift, since every flop takes its scan input
+  while ``scan_en`` is 1. The contents of the macros are not part of the scan
+  test, and a collision on a two-port bank can only leave that word and that
+  read unknown.
+* After a capture the flops that take macro read data are unknown in any case
+  (386 bits, listed in the chain description) and are masked by the patterns.
+* A gate on each access enable would sit in the macro enable paths, which
+  already carry the access, the bank select and the memory test multiplexers.
+
+At the 200 MHz shift clock, with one access a cycle on every port, the sheet's
+figures give at most 12 x 1.5 / 7 + 11 x 0.8 / 7 = 3.8 mW of macro power in
+shift. The rule for the SoC is that macro contents are lost in scan test: the
+code tables must be loaded again over AXI after it, as after power-up.
+
 Memory test
 ^^^^^^^^^^^
 
@@ -327,8 +346,13 @@ the element and the lowest failing bit.
 The controllers start in two groups, the second when the first is done. Each
 group holds six reliability banks, and the smaller macros are split so that
 both take about 2,600 cycles: 5,200 for the whole test, under the 6,000 cycle
-target. A group draws at most 6 x 1.5 + 8 x 0.8 = 15.4 mW of macro power, below
-the trial phase (see Power).
+target. A group draws at most 6 x 1.5 + 8 x 0.8 = 15.4 mW of macro power. The
+staggered start must keep the memory test below the functional peak, and it
+does not yet. The core's registers are clocked on every cycle in the memory
+test as in the trial phase, so a group of six reliability banks draws about
+11 mW more than the trial phase, and no grouping that ends within 6,000 cycles
+closes that gap (the power checks give the figures). Closing it needs a clock
+gate on the core units that are idle during the test.
 
 The start comes from the TAP (``MBIST_CTRL.start``) through a synchronizer, and
 acts only while ``scan_mbist_en`` is 1. The memory test multiplexers are also

@@ -8,15 +8,17 @@ within 50 um of any point. M8 and M9 carry no signals and form a mesh of both
 nets: 1.8 um straps at 6 um pitch, one VDD and one VSS strap in each pitch. M7,
 M6 and M5 straps and the M1 and M2 rails take the current down to the cells. The
 sign-off command measures the power of the functional workload and the static IR
-drop at that power. We check three more things ourselves: the IR drop in the
-memory test, the power of each macro against the sheet, and the share of SLVT
-cells.
+drop at that power. We check four more things ourselves: the IR drop in the
+memory test, the memory test's power against the functional peak, the power of
+each macro against the sheet, and the share of SLVT cells.
 
 ================== ============================================= =============================================
 Target             Check                                         Input (default)
 ================== ============================================= =============================================
 ``ir-mbist``       static IR drop at the peaks of the memory     ``POWER_DB`` (``build/flow/final.odb``)
                    test, at 1.25 times their power
+``mbist-peak``     power of each memory test group against the   ``POWER_DB`` (``build/flow/final.odb``)
+                   trial phase of the workload
 ``macro-power``    sign-off power of each macro against the      ``SIGNOFF_POWER_TSV``
                    sheet figure times its enable duty            (``build/signoff/ppu/power/instances.tsv``)
 ``check-vt``       SLVT share of the cells                       ``VT_DEF`` (``build/flow/final.def``)
@@ -113,6 +115,69 @@ Not covered by this run:
 * The drop is static. Current density is not judged, since the kit states no
   limits for it.
 
+Memory test against the functional peak
+---------------------------------------
+
+The staggered start must keep the memory test below the functional peak, which
+the specification puts in the trial phase with all lanes busy. ``make
+mbist-peak`` compares the two on the same routed database, with the same SS
+views, the same parasitic estimate from placement and the same way of taking
+activity from the RTL dumps as the IR check above:
+
+* Each memory test group is taken in its peak window as above, but every macro
+  clock pin takes its rate from the dump, not the bound.
+* The functional peak is the trial phase of the workload run, between the
+  figures ``trial_start_ns`` and ``trial_end_ns``. Its sector (work8) has 64
+  unsatisfied checks, commits 13 flips, runs all 128 trials and undoes the
+  commits, so the window is the longest trial phase that 64 checks allow.
+* A group fails when its total power exceeds that of the trial phase.
+
+Results on the routed database of run R16, with the RTL and bench of
+``953d766``:
+
+============ ====== ====== ======== ========= ============= =======
+Window       Macros Cycles Power mW Macros mW Of trial phase Verdict
+============ ====== ====== ======== ========= ============= =======
+trial phase  23     625    40.19    3.65      100%
+group 1      14     322    51.27    15.20     127.6%        fail
+group 2      9      1,282  49.65    14.39     123.5%        fail
+============ ====== ====== ======== ========= ============= =======
+
+Both groups stand about 11 mW above the trial phase. The logic draws about the
+same in all three windows (36.5 mW in the trial phase, 36.1 and 35.3 mW in the
+groups), because every register is clocked on every cycle in both modes and
+the clock network and the flops' clock pins make up most of it. The difference
+is the macros. In the trial phase the reliability banks and the tables are idle
+and only the syndrome banks and the flip log are accessed (3.65 mW), while a
+memory test group clocks six reliability banks on every cycle.
+
+A new grouping or a later start inside a group cannot close this gap within
+the 6,000 cycle limit. A reliability bank takes 2,560 cycles, and two rounds
+of them fit in 6,000 cycles where three (7,680) do not, so at least six banks
+must run together. With the logic at 35.3 mW and six banks at 1.5 mW, a group
+draws at least 44.2 mW, which is 10% above the trial phase, even with every
+smaller macro started after them. The cause is the clock of the idle core,
+and the fix that would reach it is a clock gate on the core units that are idle
+in the memory test (the processing unit, the syndrome builder and the check
+scanner, about 14,000 of the 19,700 registers), closed while the test runs.
+That is an architecture change and is not made in this release. The check
+stands as a listed miss.
+
+The check was seen to behave on altered inputs:
+
+=================================================== ==============================================
+Input                                               Result
+=================================================== ==============================================
+the trial phase's total raised to 60 mW             pass, groups at 85.5% and 82.7%
+group 1 marked as taken at the bound                fail, the macro clocks are not from the dump
+the trial phase's analysis marked unfinished        fail, the power analysis did not finish
+=================================================== ==============================================
+
+The sign-off command's own figure for the same trial phase is 52.95 mW (TT
+views, extracted parasitics and activity from its netlist simulation), against
+53.66 mW in the 105-cycle trial phase of work4 that the workload used before.
+The macros take 3.61 mW of it.
+
 Macro power against the sheet
 -----------------------------
 
@@ -138,9 +203,9 @@ instance in the sign-off table. Its switching and leakage power are not
 compared.
 
 A macro passes within 10% of its expected figure, or within one access on every
-port where that is more. The trial phase of the workload lasts only 105 cycles
-(75 ns), so one access moves the power of a 256x64 macro by 0.014 mW, and an end
-of the window can cut an access either way. The netlist run should match the RTL
+port where that is more. The trial phase of the workload lasts 625 cycles
+(446 ns), so one access moves the power of a 256x64 macro by 0.0024 mW, and an
+end of the window can cut an access either way. The netlist run should match the RTL
 run cycle for cycle, so a difference beyond that points at the activity (for
 example a gated clock taken at the full clock rate), which is what the check is
 for.
