@@ -149,6 +149,7 @@ HANDOFF := build/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ppu_top_$(corner).lib)
 HANDOFF_SDCS := $(foreach mode,$(MODES),$(HANDOFF)/ppu_top_$(mode).sdc)
+include scripts/handoff.mk
 
 handoff: $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF)/ppu_top.gds $(HANDOFF_DESCRIPTIONS)
 

@@ -187,7 +187,7 @@ to S7.
      - medium
      - Kept, with the rule in the specification (Test, Scan): nothing is
        captured in shift, macro contents are lost in scan test, and the
-       flops that take macro read data are masked after a capture. Macro
+       flops that can take macro read data are masked after a capture. Macro
        power in shift is at most 3.8 mW.
      - Scan shift simulation on the routed netlist (every chain shifts with
        the macros accessed)

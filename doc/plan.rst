@@ -319,8 +319,11 @@ can read and write one word on one edge. We keep this for these reasons:
   while ``scan_en`` is 1. The contents of the macros are not part of the scan
   test, and a collision on a two-port bank can only leave that word and that
   read unknown.
-* After a capture the flops that take macro read data are unknown in any case
-  (386 bits, listed in the chain description) and are masked by the patterns.
+* After a capture the flops that can take macro read data may be unknown in
+  any case, and the patterns mask them. The chain description marks them
+  (2,141 flops of the routed netlist of run R16, found from the netlist's
+  structure, of which 422 were unknown after one capture in the netlist scan
+  run).
 * A gate on each access enable would sit in the macro enable paths, which
   already carry the access, the bank select and the memory test multiplexers.
 
