@@ -237,6 +237,7 @@ def write_tables(args, signals, macros, groups, clocks):
         path = os.path.join(args.out, "group%d.tsv" % index)
         rows = 0
         measured = {}
+        gates = {}
         with open(path, "w") as handle:
             for code, entries in signals.items():
                 if code not in counts:
@@ -250,6 +251,9 @@ def write_tables(args, signals, macros, groups, clocks):
                     shown = Signal(local, signal.width, signal.msb, signal.lsb)
                     for name, (rises, falls) in zip(shown.bit_names(), per_bit):
                         rate = (rises + falls) / cycles
+                        if pin == "gated_clk":
+                            gates[owner] = rate
+                            continue
                         if owner in macros:
                             clock_pins, pins = macros[owner]
                             if pin in clock_pins:
@@ -263,6 +267,12 @@ def write_tables(args, signals, macros, groups, clocks):
                         else:
                             handle.write("signal\t%s\t%.6f\n" % (name, rate))
                         rows += 1
+            # Every clock gate of the RTL takes its output's rate from the dump, and the tree below it with
+            # it. The macro clock pins follow, so that the bound overrides them.
+            if not gates:
+                raise DumpError("no clock gate output (gated_clk) in the dump")
+            for gate, rate in sorted(gates.items()):
+                handle.write("gate\t%s\t%.6f\n" % (gate, rate))
             for instance, (clock_pins, _) in sorted(macros.items()):
                 for pin in clock_pins:
                     if clocks == "bound":
@@ -274,7 +284,7 @@ def write_tables(args, signals, macros, groups, clocks):
                     handle.write("clock\t%s/%s\t%.6f\n" % (instance, pin, rate))
         summary.append({"group": index, "name": group["name"], "start_ns": round(group["start_ns"], 3),
                         "end_ns": round(group["end_ns"], 3), "cycles": cycles, "macros": group["macros"],
-                        "bits": rows, "clocks": clocks,
+                        "bits": rows, "clocks": clocks, "gates": len(gates),
                         "measured_clock_duty": {pin: round(rate / 2, 4) for pin, rate in sorted(measured.items())}})
         print("%s: %d macros, %.1f to %.1f ns, %d cycles, %d bits, macro clocks %s" %
               (group["name"], len(group["macros"]), group["start_ns"], group["end_ns"], cycles, rows,

@@ -128,6 +128,28 @@ while {[file exists $work/group$group.tsv]} {
         set_power_activity -pins [get_pins $name] -activity $rate -clock clk
     }
 
+    # Each clock gate's output, the clock buffers below it and the clock pins that they reach take the
+    # gate's rate from the dump. The timer would otherwise clock them on every cycle.
+    dict for {name rate} [dict get $signals gate] {
+        set frontier [get_pins $name.u_icg/GCLK]
+        set_power_activity -pins $frontier -activity $rate -duty 0.5 -clock clk
+        while {[llength $frontier]} {
+            set next {}
+            foreach pin $frontier {
+                foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+                    set_power_activity -pins $load -activity $rate -duty 0.5 -clock clk
+                    set inst [get_cells -of_objects $load]
+                    if {[regexp {^(BUF|INV|CKINV|HB)} [get_property $inst ref_name]]} {
+                        set outputs [get_pins -of_objects $inst -filter "direction == output"]
+                        set_power_activity -pins $outputs -activity $rate -duty 0.5 -clock clk
+                        lappend next {*}$outputs
+                    }
+                }
+            }
+            set frontier $next
+        }
+    }
+
     # A macro clock pin and the gate output that drives it are set alike, so the gated net and the pin agree.
     dict for {name rate} [dict get $signals clock] {
         set pin [get_pins $name]
