@@ -174,12 +174,14 @@ to S7.
        the functional peak. The first group clocks six reliability banks and
        eight syndrome banks while the whole core stays clocked.
      - high
-     - None in this release. The check ``make mbist-peak`` shows both groups
-       11 mW above the trial phase, and no grouping that ends within 6,000
-       cycles can close that gap, since at least six reliability banks must
-       run together. The fix that reaches the cause is a clock gate on the
-       core units that are idle during the test.
-     - ``make mbist-peak`` (fails, listed as a miss)
+     - No grouping that ends within 6,000 cycles can close the gap, since at
+       least six reliability banks must run together and the core's clock
+       draws as much as in the trial phase. The syndrome builder, the check
+       scanner and the processing unit now run behind one clock gate that is
+       closed while the memory test runs (about 14,000 registers).
+     - ``make mbist-peak``: both groups 11 mW above the trial phase before
+       the gate, below it with the gate. Bench run ``mbist`` (a sector dropped
+       during the test), equivalence, netlist simulations.
    * - S7
      - In shift, ``scan_en`` opens the macro clock gates while chain data
        drives the enables, so every macro is accessed at random and a

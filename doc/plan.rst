@@ -349,13 +349,18 @@ the element and the lowest failing bit.
 The controllers start in two groups, the second when the first is done. Each
 group holds six reliability banks, and the smaller macros are split so that
 both take about 2,600 cycles: 5,200 for the whole test, under the 6,000 cycle
-target. A group draws at most 6 x 1.5 + 8 x 0.8 = 15.4 mW of macro power. The
-staggered start must keep the memory test below the functional peak, and it
-does not yet. The core's registers are clocked on every cycle in the memory
-test as in the trial phase, so a group of six reliability banks draws about
-11 mW more than the trial phase, and no grouping that ends within 6,000 cycles
-closes that gap (the power checks give the figures). Closing it needs a clock
-gate on the core units that are idle during the test.
+target. A group draws at most 6 x 1.5 + 8 x 0.8 = 15.4 mW of macro power.
+
+The staggered start alone cannot keep the memory test below the functional
+peak. The trial phase clocks every register but reads few macros, so a group of
+six reliability banks on the same clock draws about 11 mW more, and at least six
+banks must run together to end within 6,000 cycles. The syndrome builder, the
+check scanner and the processing unit therefore run on a work clock behind one
+clock gate (``u_work_clock_gate``), which is closed while ``mbist_active`` is 1.
+These units hold about 14,000 of the 19,700 registers and are idle in the test,
+because the sequencer starts it only with the core idle. The sector input and
+output, the sector control and the memory wrappers keep ``clk``, so a sector
+that arrives during the test is still dropped and counted.
 
 The start comes from the TAP (``MBIST_CTRL.start``) through a synchronizer, and
 acts only while ``scan_mbist_en`` is 1. The memory test multiplexers are also

@@ -62,6 +62,7 @@ module ppu_core import ppu_pkg::*; (
 
   output logic                         core_idle,
   input  logic                         mbist_active,
+  input  logic                         gate_test,
   output logic                         busy
 );
 
@@ -108,8 +109,21 @@ module ppu_core import ppu_pkg::*; (
   logic [SYN_BANKS-1:0][31:0] written;
   logic                       build_idle;
 
-  ppu_syndrome_build u_syndrome_build (
+  // WORK CLOCK
+  // The syndrome builder, the check scanner and the processing unit are idle while the memory test
+  // runs, so their clock is stopped then, to keep the test below the trial phase's power.
+  logic work_clk;
+
+  ppu_clock_gate u_work_clock_gate (
     .clk         (clk),
+    .enable      (~mbist_active),
+    .reset       (reset),
+    .test_enable (gate_test),
+    .gated_clk   (work_clk)
+  );
+
+  ppu_syndrome_build u_syndrome_build (
+    .clk         (work_clk),
     .reset       (reset),
     .reset_early      (reset_early),
     .load_start  (accept),
@@ -137,7 +151,7 @@ module ppu_core import ppu_pkg::*; (
   logic [MAX_UNSAT-1:0][11:0]      unsat_checks;
 
   ppu_check_scan u_check_scan (
-    .clk          (clk),
+    .clk          (work_clk),
     .reset        (reset),
     .reset_early       (reset_early),
     .start        (scan_start),
@@ -174,7 +188,7 @@ module ppu_core import ppu_pkg::*; (
   logic [SYN_BANKS-1:0][15:0] proc_syn_wr_mask;
 
   ppu_process u_process (
-    .clk          (clk),
+    .clk          (work_clk),
     .reset        (reset),
     .start        (proc_start),
     .unsat_count  (scan_unsat[6:0]),

@@ -208,6 +208,7 @@ module ppu_top import ppu_pkg::*; (
     .stat_drop        (stat_drop),
     .core_idle        (core_idle),
     .mbist_active     (mbist_active),
+    .gate_test        (gate_test),
     .busy             (core_busy)
   );
 
