@@ -224,3 +224,6 @@ include scripts/netlist_sim.mk
 
 # POWER CHECKS
 include scripts/power_checks.mk
+
+# TIMING MARGIN
+include scripts/worst_paths.mk
