@@ -218,6 +218,7 @@ clean:
 
 # EQUIVALENCE
 include tools/equiv.mk
+include tools/mutant_equiv.mk
 
 # NETLIST SIMULATION
 include scripts/netlist_sim.mk
