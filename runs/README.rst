@@ -25,6 +25,9 @@ T1    e9cf5ed      gl. route 86,167 (tree)    -394.5    --         -59.2     1,2
 R16a  e9cf5ed      gl. route 97,857 (tree)    -133.7    --         --        --         --     36,690 core
 R16b  e9cf5ed      placement --               --        --         --        --         --     36,690 core
 R16   e9cf5ed      finish    102,196          +4.1      0          +13.6     0          0      36,690 core
+R17   e9cf5ed      sign-off  102,196          +20.6 so  0          +12.0 so  0          0      36,690 core
+G1    0141566      finish    103,817          +9.5      0          +10.1     0          0      36,562 core
+R18   0141566      sign-off  103,817          +24.1 so  0          +9.8 so   0          1 deck 36,562 core
 ===== ============ ========= ================ ========= ========== ========= ========== ====== ============
 
 Records: ``r01_lanes.rst``, ``r02_first_place.rst``, ``r03_place_repair.rst``,
@@ -48,6 +51,11 @@ share alone) and R16b (band strips capped, which failed to legalize) were its
 trials. R16's figures are the flow's, extracted; the sign-off run's are in the
 record. ``r16_clean_signoff.txt`` holds the ``make signoff`` of a clean
 checkout of ``4d0a183``: SIGNOFF PASS, and every own check passed.
+R17 is the whole sign-off run of R16's layout at the new power window, the
+trial phase of the peak sector work8 (``r17_signoff.txt``). G1 was the trial
+of the work clock gate in a worktree, which the RTL then took, and R18 is the
+``make signoff`` of a clean checkout of ``0141566``, the release run
+(``r18_work_clock.rst`` for all three).
 R10 to R12 (``r10_r12_global_route.rst``) bring in the RTL path fixes and move 
 the bank field flush with the east edge: -280.0, -159.8 and -56.3 ps. R10 ran
 on ``e9cf5ed`` before its memory test change (``*``).
