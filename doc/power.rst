@@ -86,21 +86,24 @@ VSS    (75, 25), (175, 25), (25, 75), (125, 75), (225, 75),  7
 Results
 ^^^^^^^
 
-The run below used the routed database of run R16 (102,196 cells and 23 macros)
-and the committed RTL and bench. 19,671 registers took the rate of their RTL
-signal and 10 (the lockup latches and synchronizer stages) the mean rate.
+The run below is the one of run R18, the release run (``make signoff`` of a
+clean checkout of ``0141566``, 103,817 cells and 23 macros). 19,671 registers
+took the rate of their RTL signal and 10 (the lockup latches and synchronizer
+stages) the mean rate. The work clock gate is closed in both groups.
 
 ===== ====== ====== ======== ========= ==== ======= ======== ======= =======
 Group Macros Cycles Power mW Macros mW Rail Drop mV x1.25 mV Percent Verdict
 ===== ====== ====== ======== ========= ==== ======= ======== ======= =======
-1     14     322    54.68    18.45     VDD  8.60    10.74    1.71    pass
-1     14     322    54.68    18.45     VSS  9.91    12.38    1.97    pass
-2     9      1,282  49.66    14.40     VDD  7.67    9.59     1.52    pass
-2     9      1,282  49.66    14.40     VSS  9.20    11.50    1.83    pass
+1     14     322    28.20    18.46     VDD  7.54    9.43     1.50    pass
+1     14     322    28.20    18.46     VSS  10.26   12.83    2.04    pass
+2     9      1,282  23.24    14.41     VDD  3.92    4.90     0.78    pass
+2     9      1,282  23.24    14.41     VSS  5.35    6.69     1.06    pass
 ===== ====== ====== ======== ========= ==== ======= ======== ======= =======
 
-The worst pins are clock buffers in the band near syndrome banks 5 and 6. On
-run R13's grid (one 1.6 um M9 strap a net every 100 um, VDD and VSS in
+The worst pins of the first group are the read and write clock gates of
+syndrome banks 1 and 5. Before the work clock gate (run R16) the groups drew
+54.68 and 49.66 mW, with 1.71% and 1.97% in the first group, and the worst pins
+were clock buffers in the band near syndrome banks 5 and 6. On run R13's grid (one 1.6 um M9 strap a net every 100 um, VDD and VSS in
 alternate columns) the same check gave 26.5 mV on VDD and 33.6 mV on VSS in the
 first group, and most of the drop lay in M8 and M9.
 
@@ -132,18 +135,23 @@ activity from the RTL dumps as the IR check above:
   commits, so the window is the longest trial phase that 64 checks allow.
 * A group fails when its total power exceeds that of the trial phase.
 
-Results on the routed database of run R16, with the RTL and bench of
-``953d766``:
+Results on the routed database of run R16 (before the work clock gate) and of
+the release run R18:
 
-============ ====== ====== ======== ========= ============= =======
-Window       Macros Cycles Power mW Macros mW Of trial phase Verdict
-============ ====== ====== ======== ========= ============= =======
-trial phase  23     625    40.19    3.65      100%
-group 1      14     322    51.27    15.20     127.6%        fail
-group 2      9      1,282  49.65    14.39     123.5%        fail
-============ ====== ====== ======== ========= ============= =======
+============ ====== ====== ============ ========= ============= =======
+Window       Macros Cycles Power mW     Macros mW Of trial phase Verdict
+============ ====== ====== ============ ========= ============= =======
+R16
+trial phase  23     625    40.15        3.65      100%
+group 1      14     322    51.25        15.20     127.7%        fail
+group 2      9      1,282  49.62        14.39     123.6%        fail
+R18
+trial phase  23     625    40.29        3.66      100%
+group 1      14     322    24.81        15.21     61.6%         pass
+group 2      9      1,282  23.23        14.40     57.7%         pass
+============ ====== ====== ============ ========= ============= =======
 
-Both groups stand about 11 mW above the trial phase. The logic draws about the
+On R16 both groups stand about 11 mW above the trial phase. The logic draws about the
 same in all three windows (36.5 mW in the trial phase, 36.1 and 35.3 mW in the
 groups), because every register is clocked on every cycle in both modes and
 the clock network and the flops' clock pins make up most of it. The difference
@@ -156,12 +164,12 @@ the 6,000 cycle limit. A reliability bank takes 2,560 cycles, and two rounds
 of them fit in 6,000 cycles where three (7,680) do not, so at least six banks
 must run together. With the logic at 35.3 mW and six banks at 1.5 mW, a group
 draws at least 44.2 mW, which is 10% above the trial phase, even with every
-smaller macro started after them. The cause is the clock of the idle core,
-and the fix that would reach it is a clock gate on the core units that are idle
-in the memory test (the processing unit, the syndrome builder and the check
-scanner, about 14,000 of the 19,700 registers), closed while the test runs.
-That is an architecture change and is not made in this release. The check
-stands as a listed miss.
+smaller macro started after them. The cause is the clock of the idle core.
+The fix is the work clock gate (specification, section Memory test), which
+stops the processing unit, the syndrome builder and the check scanner (about
+14,000 of the 19,700 registers) while the test runs, and takes about 26 mW off
+each group. The check counts a gated tree at the rate of its gate's output in
+the dump, since the timer alone would clock it from the enable's probability.
 
 The check was seen to behave on altered inputs:
 
@@ -210,12 +218,12 @@ run cycle for cycle, so a difference beyond that points at the activity (for
 example a gated clock taken at the full clock rate), which is what the check is
 for.
 
-No whole sign-off run exists yet, so the check was run against a table that the
-timer produced from the RTL activity of every macro pin in the same window. All
-23 macros passed, with 1.031 mW expected and 1.031 mW in the table. In the trial
-phase the reliability banks are clocked on 0% to 5.7% of the cycles, the
-syndrome bank ports on 4.8% to 12.4%, the flip log on 14.3%, and the two tables
-not at all. The check failed as it should on altered copies of the table.
+In the release run R18 all 23 macros passed, with 0.724 mW expected and
+0.724 mW in the sign-off table. In work8's trial phase the reliability banks are
+clocked on 0% to 1.0% of the cycles, the syndrome bank read ports on 14.4% to
+23.5% and their write ports on 0.6% to 1.3%, the flip log on 2.1%, and the two
+tables not at all. The check failed as it should on altered copies of an
+earlier table (work4's window, before any whole sign-off run existed):
 
 ============================================= ==================================================
 Input                                         Result
@@ -237,7 +245,7 @@ cell (``_L``, ``_R`` and ``_SL``). Macros, taps, fill and decap cells are
 counted apart and left out, as the sign-off placement figures leave them out of
 ``placed_cells``. A cell that is none of these fails the check.
 
-On the routed database of run R16 the share is 6.6%: 9,661 LVT, 85,780 RVT and
-6,755 SLVT cells out of 102,196. With the limit lowered to 4% the check fails,
+On the routed database of run R18 the share is 7.0%: 10,004 LVT, 86,575 RVT
+and 7,238 SLVT cells out of 103,817. With the limit lowered to 4% the check fails,
 and a DEF whose components stop short of the declared count fails as
 unreadable.
