@@ -321,8 +321,8 @@ can read and write one word on one edge. We keep this for these reasons:
   read unknown.
 * After a capture the flops that can take macro read data may be unknown in
   any case, and the patterns mask them. The chain description marks them
-  (2,141 flops of the routed netlist of run R16, found from the netlist's
-  structure, of which 422 were unknown after one capture in the netlist scan
+  (2,141 flops of the routed netlist of run R18, found from the netlist's
+  structure, of which 194 were unknown after one capture in the netlist scan
   run).
 * A gate on each access enable would sit in the macro enable paths, which
   already carry the access, the bank select and the memory test multiplexers.
