@@ -55,7 +55,8 @@ R17 is the whole sign-off run of R16's layout at the new power window, the
 trial phase of the peak sector work8 (``r17_signoff.txt``). G1 was the trial
 of the work clock gate in a worktree, which the RTL then took, and R18 is the
 ``make signoff`` of a clean checkout of ``0141566``, the release run
-(``r18_work_clock.rst`` for all three).
+(``r18_work_clock.rst`` for all three, ``r18_signoff.txt`` for the sign-off
+lines, ``r18_margin.rst`` for its worst paths by class).
 R10 to R12 (``r10_r12_global_route.rst``) bring in the RTL path fixes and move 
 the bank field flush with the east edge: -280.0, -159.8 and -56.3 ps. R10 ran
 on ``e9cf5ed`` before its memory test change (``*``).
