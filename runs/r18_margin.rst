@@ -14,22 +14,18 @@ uncertainty of 8 ps. As at sign-off, the clocks are propagated, the analysis
 is on-chip variation, recovery, removal and clock gating checks are on, and the
 port budgets count from the mean clock arrival at that corner.
 
-We ran it from the repository with the release build as input.
-
-.. code-block:: text
-
-   make margin MARGIN_DB=<release build>/flow/final.odb \
-       MARGIN_SPEF=<release build>/signoff/ppu/parasitics \
-       MARGIN_SIGNOFF=<release build>/signoff/ppu
-
-The layout is the one that the sign-off run timed. Its DEF is byte for byte the
-one that run took in and exported. Each session took 5 to 8 s on four threads,
-and the whole target 1 min 23 s. ``scripts/worst_paths.py`` keeps the worst
-path of each endpoint and sorts the paths into classes. It fails when a report
-line is not understood, when a driver with loads has no parasitics, or when a
-worst slack is more than 6 ps from the sign-off run's. It passed. Only drivers
-without loads went unannotated (four unused AXI address bits, 17 unused carry
-outputs and two unused sum outputs).
+The layout and the SPEF folder are ``MARGIN_DB`` and ``MARGIN_SPEF`` (by
+default ``build/flow/final.odb`` and ``build/signoff/ppu/parasitics``), and
+``MARGIN_SIGNOFF`` is the sign-off run whose figures we compare with. We set
+all three to the release build of R18, and the results went to
+``build/margin``. The layout is the one that the sign-off run timed. Its DEF is
+byte for byte the one that run took in and exported. Each session took 5 to 8 s
+on four threads, and the whole target 1 min 23 s. ``scripts/worst_paths.py``
+keeps the worst path of each endpoint and sorts the paths into classes. It
+fails when a report line is not understood, when a driver with loads has no
+parasitics, or when a worst slack is more than 6 ps from the sign-off run's. It
+passed. Only drivers without loads went unannotated (four unused AXI address
+bits, 17 unused carry outputs and two unused sum outputs).
 
 The sign-off run of R18 failed on one DRC marker and passed its timing checks
 (the record "R17, G1 and R18: the peak window, the memory test against it, and
@@ -66,22 +62,23 @@ latencies agree, and two things make the differences.
   sign-off's timer. Latch setup is the worst setup at TT in func, capture and
   mbist (``u_core.u_process.u_ranker.rank_checks[891]`` to
   ``scan_lockup_14``). Both timers put the data at 421.3 ps and the latch clock
-  at 590.7 ps, but ours returns 11.7 ps of pessimism against 17.0 ps, and its
-  borrowing report lists ``CRPR difference 5.3319``. The latch clock now comes
-  through the work clock gate, and the gap is 4.0 to 5.3 ps on the latch paths
-  that we report.
+  at 590.7 ps, which passes the work clock gate. Ours returns 11.7 ps of
+  pessimism against 17.0 ps, and its borrowing report lists ``CRPR difference
+  5.3319``. The borrowing reports of the other latch paths in func list 4.0 to
+  5.3 ps.
 * The router's timer treats the inputs of a gate that one net drives as
   switching together, and adds delay for it. The sign-off's timer times each
   arc alone. The first crossing in func at SS (``u_mem_row.u_ram`` to
   ``u_axi_regs.read_table_data[26]``, ``clk`` to ``axi_clk``) reads +83.3 ps
   against +91.2 ps at sign-off. The clock arrivals and the SRAM output agree to
   0.2 ps, and the 7.9 ps come from two stages whose path input shares its net
-  with another input of the same gate. An AO221x1 reads 43.8 ps against
-  40.3 ps, and an OA332x1 51.4 ps against 47.1 ps. Setup paths 4 and 9 below
-  read 4.5 and 3.8 ps low, and each passes an AO32x1 whose path input shares
-  its net with another input. The sign-off run keeps no stage report for those
-  two endpoints, so for them this is the likely cause and not one we compared
-  stage by stage.
+  with another input of the same gate. An AO221x1 whose A1 and B1 share a net
+  reads 43.8 ps against 40.3 ps, and an OA332x1 whose A2 and A3 share a net
+  reads 51.4 ps against 47.1 ps. Setup paths 4 and 9 below read 4.5 and 3.8 ps
+  low. Path 4 enters an AO32x1 on A2, which shares its net with A3, and path 9
+  enters an AO32x1 on B1, which shares its net with A1. The sign-off run keeps
+  no stage report for those two endpoints, so for them this is the likely
+  cause and not one we compared stage by stage.
 
 We did not turn the model off in a scratch session for this run. The committed
 script keeps to plain timer commands, so the model stays on in the tables
@@ -230,20 +227,21 @@ hold 9  1      37.1      0.1        177.4       206.6        +29.2     SDFHx1 R 
 hold 10 1      29.2      0.1        177.7       205.8        +28.0     SDFHx1 L 29.1    SDFHx1 L 29.1      1/0/0
 ======= ====== ========= ========== =========== ============ ========= ================ ================== ======
 
-**Commit loop** (paths 1, 2, 4, 6, 7, 8 and 10). The syndrome read select of
-the lanes would gain most from a stronger cell or a buffer after its wide OR.
-On paths 1, 4 and 6 an OR5 drives one or two loads over 13.0 to 18.4 fF of
-wire and takes 84.5 to 92.8 ps with 85 to 122 ps of slew, where most other
-stages take 10 to 65 ps. Paths 1, 2 and 8 share their first 12 stages from
-``syn_ptr[0]`` of lane 2, where a BUFx2 drives 13 loads (40.3 ps) and an
-INVx1 drives 7 with 83 ps of slew (46.2 ps). Paths 2 and 8 then end in three
-RVT cells (INVx1, OA332x1 and AND5x1, about 170 ps together), so a faster Vt
-would gain there. Paths 7 and 10 start at ``cm_a_check[31]`` of the flip trial,
-an RVT flop of 93.4 ps into an INVx2 that drives 12.6 fF with 101 ps of slew
-and an INVx2 into 13 loads, so a copy of that register or a stronger driver
-would gain. As timed, the capture registers see their clock 45 to 58 ps before
-the launch registers. The 5% derates on a tree of about 355 ps make up about
-35 ps of that, so useful skew would add only a little.
+**Commit loop** (paths 1, 2, 4, 6, 7, 8 and 10). The paths into the syndrome
+head registers of the lanes (``syn_head_tag``, ``syn_head_word`` and
+``syn_head_bank``) would gain most from a stronger cell or a buffer after a
+five-input OR. On paths 1, 4 and 6 an OR5 drives one or two loads over 13.0 to
+18.4 fF of wire and takes 84.5 to 92.8 ps with 85 to 122 ps of slew, where the
+other gates take 10 to 65 ps. Paths 1, 2 and 8 share their first 12 stages from
+``syn_ptr[0]`` of lane 2, where a BUFx2 drives 13 loads (40.3 ps) and an INVx1
+drives 7 with 83 ps of slew (46.2 ps). Paths 2 and 8 then pass three RVT cells
+(INVx1, OA332x1 and AND5x1, about 170 ps together), so a faster Vt would gain
+there. Paths 7 and 10 start at ``cm_a_check[31]`` of the flip trial, an RVT
+flop of 93.4 ps into an INVx2 that drives 12.6 fF with 101 ps of slew and an
+INVx2 into 13 loads, so a copy of that register or a stronger driver would
+gain. As timed, the capture registers see their clock 45 to 58 ps before the
+launch registers. The 5% derates on a tree of about 355 ps make up about 35 ps
+of that, so useful skew would add only a little.
 
 **Other** (paths 3 and 5, the ranker's compare data, and path 9, the head of
 check scan row 6). On paths 3 and 5 ``last_lane[1]`` feeds an OR2x4 into 15
@@ -273,7 +271,8 @@ What was not covered
   with the sign-off run as worst slacks alone.
 * The tables carry the router's model of inputs that switch together. No plain
   timer command turns it off, and we did not try it in a scratch session. One
-  func endpoint in our ten is outside the sign-off run's ten because of it.
+  func endpoint in our ten (path 9) is outside the sign-off run's ten, most
+  likely because of it.
 * The 6 ps check holds only the worst slacks. The first crossing differs by
   7.9 ps from the sign-off run, as above, and the script does not see it. The
   first crossbar path is 17th in func at SS (``u_flip_trial.u5_check[33]`` to
@@ -286,6 +285,7 @@ What was not covered
   group that we report. No SRAM, crossbar, reset, port or crossing path comes
   into the three tables.
 * The SPEF holds coupling capacitance between nets (61.2 pF at SS against
-  63.7 pF to ground), and both timers count it as capacitance to ground. The
-  sign-off run's wire capacitance of 125.2 pF is near their sum. Crosstalk is
-  not timed.
+  63.7 pF to ground). Neither timer runs a crosstalk analysis. The sign-off
+  run's wire capacitance of 125.2 pF is near the sum, so it counts the
+  coupling as capacitance to ground, and our loads match its loads on the
+  paths that we compared. Crosstalk is not timed.
