@@ -415,7 +415,11 @@ the north edge, the TAP, memory test sequencer and scan ports at the south edge.
 * Placement and global routing keep a quarter of each layer's tracks back for
   pin access and vias, so that the global route fails where the detailed route
   would.
-* Signals route on M1 to M7. M8 and M9 form a mesh of both nets (1.8 um straps
+* Signals route on M2 to M7, and M1 carries only the cells' own pins and
+  rails. In run R18 the router bridged a pin stub on M1 between two vias, which
+  widened the M1 around the cell's V0 and broke the kit's V0.M1.AUX.3. It had
+  drawn 31,541 such M1 pieces on 19,860 nets, and the deck reads a fifth of the
+  die, so the same fault could stand unseen elsewhere. M8 and M9 form a mesh of both nets (1.8 um straps
   at 6 um pitch) under a bump array of 50 um pitch, with VDD and VSS alternating
   along rows and columns. The kit prices M8 and M9 like M7, so wide, dense straps
   there are what keeps the drop low. Straps on M5 and M6 reach the macros' M4

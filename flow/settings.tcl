@@ -28,7 +28,9 @@ set top_strap_width 1.8             ;# M8 and M9 mesh, both nets
 set top_strap_pitch 6.0             ;# one VDD and one VSS strap in each pitch
 
 # ROUTING
-set signal_layers {M1 M7}
+# Signals start on M2 and M1 stays inside the cells. A router wire on M1 over a pin stub widens the M1
+# around the cell's own V0, which breaks V0.M1.AUX.3 (run R18 had one, under a double via on OR2x2 pin B).
+set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set route_adjustment 0.25           ;# share of each layer's tracks that global routing leaves to pin access and vias
 
