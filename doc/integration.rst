@@ -3,9 +3,9 @@ Actinolite-PPU integration notes
 
 ``ppu_top`` is one flat block of 243.972 by 153.36 um in ASAP7 with 23 SRAM
 macros, timed at 1.4 GHz at SS (0.63 V, 100 C). The views and figures below are
-those of run R18, a ``make signoff`` of a clean checkout of ``0141566``
-(103,817 placed cells), unless a row names another run. R18 is not signed off:
-the sign-off command found one DRC marker (see Open). Signal
+those of run R19, a ``make signoff`` of a clean checkout of ``1f6ca11``
+(102,236 placed cells), unless a row names another run. R19 is signed off
+(``SIGNOFF PASS``, every own check passing) and is release 1.0. Signal
 pins sit on the die edges that Interface gives each port, on M4 at the west and
 east and on M5 at the north and south. M8 and M9 hold the supply mesh and no
 signals, and the abstract obstructs both layers over the whole block.
@@ -87,31 +87,31 @@ from ``tap_tck`` passes a two-flop synchronizer and is bounded by
 ``axi_clk`` carry the 200 MHz tester clock.
 
 The two trees were built apart, and the root of ``axi_clk`` was then delayed
-(7 buffers, from 230.5 ps at SS) until its mean insertion at SS came within
+(8 buffers, from 219.5 ps at SS) until its mean insertion at SS came within
 20 ps of that of ``clk``. Mean insertion in ps:
 
 =========== ========== ========== ============ ============ ============
 Clock       Tree, SS   Tree, FF   Routed, SS   Routed, TT   Routed, FF
 =========== ========== ========== ============ ============ ============
-clk         370.0      198.6      353.4        248.5        189.5
-axi_clk     364.3      195.8      347.1        245.7        187.2
-tap_tck     167.4      86.9       161.8        112.0        83.8
+clk         379.2      208.1      370.3        263.4        202.3
+axi_clk     369.5      199.4      364.6        257.7        196.4
+tap_tck     209.8      110.8      204.7        142.7        107.8
 =========== ========== ========== ============ ============ ============
 
-"Tree" is R18 after clock tree synthesis, with wires estimated. "Routed" is
-the mean arrival at the registers in the sign-off run of R18, which is the
+"Tree" is R19 after clock tree synthesis, with wires estimated. "Routed" is
+the mean arrival at the port registers in the sign-off run of R19, which is the
 reference of the port budgets. The registers of the port paths lie within
-21.0 ps of that mean at SS.
+11.0 ps of that mean at SS.
 
 The SoC must balance its clock tree to this insertion, so that its registers on
 the block's links see the same edge as the block's registers, at SS and at FF.
 It must also deliver ``clk`` and ``axi_clk`` to the block's ports with their
 rising edges aligned, since the block balanced its two trees against each
 other and any skew between the ports comes out of the crossings. In the flow's
-reports of R18 the worst crossing between ``clk`` and ``axi_clk`` had +90.4 ps
-of setup slack at SS after the trees and +79.4 ps after the route, and +20.7 ps
-of hold slack at FF after the trees. With aligned ports the sign-off run of R18
-met setup (+24.1 ps) and hold (+9.8 ps) in all four modes, without reporting
+reports of R19 the worst crossing between ``clk`` and ``axi_clk`` had +79.9 ps
+of setup slack at SS after the trees and +80.6 ps after the route, and +30.7 ps
+of hold slack at FF after the trees. With aligned ports the sign-off run of R19
+met setup (+22.5 ps) and hold (+10.0 ps) in all four modes, without reporting
 the crossings apart.
 
 Resets
@@ -195,12 +195,12 @@ test:
   the fail flag of each macro and the first failure of a selected one. The test
   holds ``STATUS.MBIST`` for 5,128 ``clk`` cycles (``ppu_top.bist``), which the
   bench on the RTL saw as 5,118 by polling, and took 5,295 cycles from the start
-  to the result through the TAP on the routed netlist of R18. It overwrites every
+  to the result through the TAP on the routed netlist of R19. It overwrites every
   table, so software reloads the tables after it. While it runs, the syndrome
   builder, the check scanner and the processing unit are stopped by the work
   clock gate.
 
-The 24 chains of R18 hold 816 or 817 flops each (19,605 in all), with a lockup
+The 24 chains of R19 hold 816 or 817 flops each (19,605 in all), with a lockup
 latch where a chain passes from ``clk`` to ``axi_clk`` flops. In shift,
 ``scan_en`` opens the macro clock gates while chain data drives the macro
 enables, so the macros are read and written at random. Their contents are lost
@@ -208,8 +208,8 @@ enables, so the macros are read and written at random. Their contents are lost
 one syndrome register file word on one edge return unknown data, which does not
 reach the chains. After a capture, the flops that can take macro read data may
 be unknown and must be masked in the patterns. ``ppu_top.chains`` marks them
-(2,141 flops on R18, from the netlist's structure). In the netlist scan run on
-R18 one capture, with ``SCAN_CFG`` at 0, left 194 of the 19,605 captured bits
+(2,141 flops on R19, from the netlist's structure). In the netlist scan run on
+R19 one capture, with ``SCAN_CFG`` at 0, left 194 of the 19,605 captured bits
 unknown.
 
 Supply
@@ -233,15 +233,15 @@ VSS    (75, 25), (175, 25), (25, 75), (125, 75), (225, 75),  7
 =============================== ======== ============ ============ =================================
 Workload                        Power    VDD drop     VSS drop     Run
 =============================== ======== ============ ============ =================================
-trial phase of work8, 625       53.44 mW 0.80%        1.08%        sign-off run of R18 (TT power)
-cycles                                   (5.57 mV)    (7.55 mV)
-memory test, group 1, drop      28.20 mW 1.50%        2.04%        memory test check of R18 (SS,
+trial phase of work8, 625       53.53 mW 1.15%        1.11%        sign-off run of R19 (TT power)
+cycles                                   (8.03 mV)    (7.74 mV)
+memory test, group 1, drop      28.31 mW 1.86%        1.83%        memory test check of R19 (SS,
 scaled by 1.25                                                     macro clocks at the bound)
 =============================== ======== ============ ============ =================================
 
 The peak is the trial phase of a 64-check sector that runs all 128 trials
 (Verification, section Figures). The memory test stays below it: each group
-draws at most 61.6% of the trial phase's power on the same views and layout
+draws at most 61.7% of the trial phase's power on the same views and layout
 (``make mbist-peak``).
 
 Static drops of the levels of a hierarchy add, so the IR-drop limit is shared
@@ -265,9 +265,8 @@ Open
 
 * The macro collisions in shift and the unknown bits after capture (Test
   modes above).
-* One DRC marker (V0.M1.AUX.3, V0 not the width of its M1) at (27.43, 6.88) um
-  in R18, where a routed M1 meets a cell's pin. It needs an ECO on the routed
-  database and a new DRC run, and until then the block is not signed off.
+* The DRC deck of the sign-off command reads 80 of the die's 400 windows of
+  10 um in a run. The other windows of the release layout were not checked.
 * The bench case ``bank_share`` depends on the lanes' timing and may need new
   stimulus after a change there.
 * The limits of the timing models listed under Hand-off views.

@@ -86,22 +86,24 @@ VSS    (75, 25), (175, 25), (25, 75), (125, 75), (225, 75),  7
 Results
 ^^^^^^^
 
-The run below is the one of run R18, the release run (``make signoff`` of a
-clean checkout of ``0141566``, 103,817 cells and 23 macros). 19,671 registers
+The run below is the one of run R19, the release run (``make signoff`` of a
+clean checkout of ``1f6ca11``, 102,236 cells and 23 macros). 19,671 registers
 took the rate of their RTL signal and 10 (the lockup latches and synchronizer
 stages) the mean rate. The work clock gate is closed in both groups.
 
 ===== ====== ====== ======== ========= ==== ======= ======== ======= =======
 Group Macros Cycles Power mW Macros mW Rail Drop mV x1.25 mV Percent Verdict
 ===== ====== ====== ======== ========= ==== ======= ======== ======= =======
-1     14     322    28.20    18.46     VDD  7.54    9.43     1.50    pass
-1     14     322    28.20    18.46     VSS  10.26   12.83    2.04    pass
-2     9      1,282  23.24    14.41     VDD  3.92    4.90     0.78    pass
-2     9      1,282  23.24    14.41     VSS  5.35    6.69     1.06    pass
+1     14     322    28.31    18.46     VDD  9.40    11.75    1.86    pass
+1     14     322    28.31    18.46     VSS  9.25    11.56    1.83    pass
+2     9      1,282  23.30    14.41     VDD  3.93    4.91     0.78    pass
+2     9      1,282  23.30    14.41     VSS  5.34    6.68     1.06    pass
 ===== ====== ====== ======== ========= ==== ======= ======== ======= =======
 
-The worst pins of the first group are the read and write clock gates of
-syndrome banks 1 and 5. Before the work clock gate (run R16) the groups drew
+The worst pins of the first group are the read clock gate of syndrome bank 7
+(VDD) and the write clock gate of syndrome bank 3 (VSS). In run R18, before
+signals left M1 and the block was placed again, the first group gave 1.50% and
+2.04%. Before the work clock gate (run R16) the groups drew
 54.68 and 49.66 mW, with 1.71% and 1.97% in the first group, and the worst pins
 were clock buffers in the band near syndrome banks 5 and 6. On run R13's grid (one 1.6 um M9 strap a net every 100 um, VDD and VSS in
 alternate columns) the same check gave 26.5 mV on VDD and 33.6 mV on VSS in the
@@ -135,8 +137,8 @@ activity from the RTL dumps as the IR check above:
   commits, so the window is the longest trial phase that 64 checks allow.
 * A group fails when its total power exceeds that of the trial phase.
 
-Results on the routed database of run R16 (before the work clock gate) and of
-the release run R18:
+Results on the routed database of run R16 (before the work clock gate), of run
+R18, and of the release run R19:
 
 ============ ====== ====== ============ ========= ============= =======
 Window       Macros Cycles Power mW     Macros mW Of trial phase Verdict
@@ -149,6 +151,10 @@ R18
 trial phase  23     625    40.29        3.66      100%
 group 1      14     322    24.81        15.21     61.6%         pass
 group 2      9      1,282  23.23        14.40     57.7%         pass
+R19
+trial phase  23     625    40.40        3.66      100%
+group 1      14     322    24.92        15.21     61.7%         pass
+group 2      9      1,282  23.29        14.40     57.7%         pass
 ============ ====== ====== ============ ========= ============= =======
 
 On R16 both groups stand about 11 mW above the trial phase. The logic draws about the
@@ -181,10 +187,10 @@ group 1 marked as taken at the bound                fail, the macro clocks are n
 the trial phase's analysis marked unfinished        fail, the power analysis did not finish
 =================================================== ==============================================
 
-The sign-off command's own figure for the same trial phase is 52.95 mW (TT
-views, extracted parasitics and activity from its netlist simulation), against
-53.66 mW in the 105-cycle trial phase of work4 that the workload used before.
-The macros take 3.61 mW of it.
+The sign-off command's own figure for the same trial phase in the release run
+R19 is 53.53 mW (TT views, extracted parasitics and activity from its netlist
+simulation), against 53.66 mW in the 105-cycle trial phase of work4 that the
+workload used before (R16). The macros take 3.69 mW of it.
 
 Macro power against the sheet
 -----------------------------
@@ -218,8 +224,8 @@ run cycle for cycle, so a difference beyond that points at the activity (for
 example a gated clock taken at the full clock rate), which is what the check is
 for.
 
-In the release run R18 all 23 macros passed, with 0.724 mW expected and
-0.724 mW in the sign-off table. In work8's trial phase the reliability banks are
+In the release run R19 all 23 macros passed, with 0.724 mW expected and
+0.724 mW in the sign-off table, as in R18. In work8's trial phase the reliability banks are
 clocked on 0% to 1.0% of the cycles, the syndrome bank read ports on 14.4% to
 23.5% and their write ports on 0.6% to 1.3%, the flip log on 2.1%, and the two
 tables not at all. The check failed as it should on altered copies of an
@@ -245,7 +251,7 @@ cell (``_L``, ``_R`` and ``_SL``). Macros, taps, fill and decap cells are
 counted apart and left out, as the sign-off placement figures leave them out of
 ``placed_cells``. A cell that is none of these fails the check.
 
-On the routed database of run R18 the share is 7.0%: 10,004 LVT, 86,575 RVT
-and 7,238 SLVT cells out of 103,817. With the limit lowered to 4% the check fails,
+On the routed database of run R19 the share is 8.8%: 14,839 LVT, 78,409 RVT
+and 8,988 SLVT cells out of 102,236 (R18: 7.0% of 103,817). With the limit lowered to 4% the check fails,
 and a DEF whose components stop short of the declared count fails as
 unreadable.

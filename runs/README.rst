@@ -28,6 +28,7 @@ R16   e9cf5ed      finish    102,196          +4.1      0          +13.6     0  
 R17   e9cf5ed      sign-off  102,196          +20.6 so  0          +12.0 so  0          0      36,690 core
 G1    0141566      finish    103,817          +9.5      0          +10.1     0          0      36,562 core
 R18   0141566      sign-off  103,817          +24.1 so  0          +9.8 so   0          1 deck 36,562 core
+R19   0141566      sign-off  102,236          +22.5 so  0          +10.0 so  0          0      36,562 core
 ===== ============ ========= ================ ========= ========== ========= ========== ====== ============
 
 Records: ``r01_lanes.rst``, ``r02_first_place.rst``, ``r03_place_repair.rst``,
@@ -54,9 +55,13 @@ checkout of ``4d0a183``: SIGNOFF PASS, and every own check passed.
 R17 is the whole sign-off run of R16's layout at the new power window, the
 trial phase of the peak sector work8 (``r17_signoff.txt``). G1 was the trial
 of the work clock gate in a worktree, which the RTL then took, and R18 is the
-``make signoff`` of a clean checkout of ``0141566``, the release run
+``make signoff`` of a clean checkout of ``0141566``, the first release run
 (``r18_work_clock.rst`` for all three, ``r18_signoff.txt`` for the sign-off
 lines, ``r18_margin.rst`` for its worst paths by class).
+R19 (``r19_m2_routing.rst``) routes signals from M2, which removes the router's
+M1 pieces behind R18's one DRC marker. It is the ``make signoff`` of a clean
+checkout of ``1f6ca11``, with SIGNOFF PASS and every own check passing
+(``r19_signoff.txt``), and the release 1.0.
 R10 to R12 (``r10_r12_global_route.rst``) bring in the RTL path fixes and move 
 the bank field flush with the east edge: -280.0, -159.8 and -56.3 ps. R10 ran
 on ``e9cf5ed`` before its memory test change (``*``).
