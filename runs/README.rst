@@ -61,7 +61,9 @@ lines, ``r18_margin.rst`` for its worst paths by class).
 R19 (``r19_m2_routing.rst``) routes signals from M2, which removes the router's
 M1 pieces behind R18's one DRC marker. It is the ``make signoff`` of a clean
 checkout of ``1f6ca11``, with SIGNOFF PASS and every own check passing
-(``r19_signoff.txt``), and the release 1.0.
+(``r19_signoff.txt``), and the release 1.0. ``r19_netsim.txt`` holds the scan
+shift through every chain and the memory test through the TAP on its routed
+netlist.
 R10 to R12 (``r10_r12_global_route.rst``) bring in the RTL path fixes and move 
 the bank field flush with the east edge: -280.0, -159.8 and -56.3 ps. R10 ran
 on ``e9cf5ed`` before its memory test change (``*``).
