@@ -267,7 +267,9 @@ Open
 * The macro collisions in shift and the unknown bits after capture (Test
   modes above).
 * The DRC deck of the sign-off command reads 80 of the die's 400 windows of
-  10 um in a run. The other windows of the release layout were not checked.
+  10 um in a run. The release run and six more draws covered 237 of them with
+  no marker beyond the stock classes. The other 163, most of them over the
+  macros, were not checked.
 * The bench case ``bank_share`` depends on the lanes' timing and may need new
   stimulus after a change there.
 * The limits of the timing models listed under Hand-off views.

@@ -82,8 +82,13 @@ Not looked into:
 * The trial-phase drop on VDD rose from 0.80% to 1.15% with the new placement.
   Its worst pin is a clock buffer of the band at (139.3, 83.4) um. It stands at
   half of the 2.4% that the sign-off command allows at this power.
-* The deck again read a fifth of the die. Other windows were not drawn in this
-  run.
+* The deck reads a fifth of the die in a run. We drew six more samples on the
+  release layout with ``signoff run --only drc --seed N`` (N from 2 to 7, each
+  in its own output folder, 757 to 843 s each). Each passed with no marker
+  beyond the stock classes. By the centres of the windows' files, the seven
+  draws together covered 237 of the 400 windows. The draw favours windows with
+  many wires, so most of the other 163 lie over the macros. Those were not
+  checked.
 
 Margin of the release layout
 ----------------------------
