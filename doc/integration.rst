@@ -44,19 +44,19 @@ ppu_top.bist             memory test: controller, group and start of each macro,
 
 The kit has one set of extraction rules (the platform's ``rcx_patterns.rules``),
 and the sign-off command also uses it at every corner. Every SPEF and every
-model rests on typical RC (the sign-off run read 125.24 pF of wire at SS, TT and
-FF alike). The slow model's wire delays are not taken at maximum RC, nor the
+model rests on typical RC (the sign-off run of R19 read 132.53 pF of wire at SS,
+TT and FF alike). The slow model's wire delays are not taken at maximum RC, nor the
 fast model's at minimum RC, so the chip timing should add its own margin for
 wire variation on the paths through the block's ports.
 
 The models carry the clock trees. The rising clock tree paths at the least
-input slew are:
+input slew in the models of R19 are:
 
 =========== ================== ==================
 Clock       SS, min to max     FF, min to max
 =========== ================== ==================
-clk         293.3 to 344.8 ps  163.3 to 191.2 ps
-axi_clk     330.1 to 349.1 ps  179.1 to 188.6 ps
+clk         338.9 to 392.5 ps  183.2 to 218.3 ps
+axi_clk     344.2 to 363.4 ps  187.1 to 196.1 ps
 =========== ================== ==================
 
 The models leave out exceptions given

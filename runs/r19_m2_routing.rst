@@ -20,7 +20,7 @@ with two V1 vias stacked 36 nm apart and joined them by a vertical M1 piece of
 Around the V0 the merged M1 then reaches past it on all four sides, which the
 rule forbids. The router's own check knows nothing of V0 and left no marker.
 
-The router had drawn 31,541 such M1 pieces on 19,860 nets. The deck reads 80
+The router had drawn 31,541 M1 pieces of its own on 19,860 nets. The deck reads 80
 of the die's 400 windows, so an ECO on this one pin would have left the same
 fault wherever the draw did not look. We took M1 out of the signal layers
 instead (``signal_layers {M2 M7}``), which is also the platform's own bottom
