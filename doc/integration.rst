@@ -5,7 +5,8 @@ Actinolite-PPU integration notes
 macros, timed at 1.4 GHz at SS (0.63 V, 100 C). The views and figures below are
 those of run R19, a ``make signoff`` of a clean checkout of ``1f6ca11``
 (102,236 placed cells), unless a row names another run. R19 is signed off
-(``SIGNOFF PASS``, every own check passing) and is release 1.0. Signal
+(``SIGNOFF PASS``, every own check passing), and run R20 of release 1.0
+(``ba6219c``, tag ``v1.0``) rebuilt the same layout with the same figures. Signal
 pins sit on the die edges that Interface gives each port, on M4 at the west and
 east and on M5 at the north and south. M8 and M9 hold the supply mesh and no
 signals, and the abstract obstructs both layers over the whole block.

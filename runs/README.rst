@@ -29,6 +29,7 @@ R17   e9cf5ed      sign-off  102,196          +20.6 so  0          +12.0 so  0  
 G1    0141566      finish    103,817          +9.5      0          +10.1     0          0      36,562 core
 R18   0141566      sign-off  103,817          +24.1 so  0          +9.8 so   0          1 deck 36,562 core
 R19   0141566      sign-off  102,236          +22.5 so  0          +10.0 so  0          0      36,562 core
+R20   0141566      sign-off  102,236          +22.5 so  0          +10.0 so  0          0      36,562 core
 ===== ============ ========= ================ ========= ========== ========= ========== ====== ============
 
 Records: ``r01_lanes.rst``, ``r02_first_place.rst``, ``r03_place_repair.rst``,
@@ -61,9 +62,12 @@ lines, ``r18_margin.rst`` for its worst paths by class).
 R19 (``r19_m2_routing.rst``) routes signals from M2, which removes the router's
 M1 pieces behind R18's one DRC marker. It is the ``make signoff`` of a clean
 checkout of ``1f6ca11``, with SIGNOFF PASS and every own check passing
-(``r19_signoff.txt``), and the release 1.0. ``r19_netsim.txt`` holds the scan
-shift through every chain and the memory test through the TAP on its routed
-netlist.
+(``r19_signoff.txt``). ``r19_netsim.txt`` holds the scan shift through every
+chain and the memory test through the TAP on its routed netlist. R20 is the
+``make signoff`` of a clean checkout of ``ba6219c`` without ``--record``, so
+that the sign-off command compared its figures with R19's: SIGNOFF PASS with
+the record check, the same DEF and figures, and every own check passing
+(``r20_signoff.txt``). ``ba6219c`` is release 1.0.
 R10 to R12 (``r10_r12_global_route.rst``) bring in the RTL path fixes and move 
 the bank field flush with the east edge: -280.0, -159.8 and -56.3 ps. R10 ran
 on ``e9cf5ed`` before its memory test change (``*``).
