@@ -197,8 +197,8 @@ test:
   holds ``STATUS.MBIST`` for 5,128 ``clk`` cycles (``ppu_top.bist``), which the
   bench on the RTL saw as 5,118 by polling, and took 5,295 cycles from the start
   to the result through the TAP on the routed netlist of R19
-(``runs/r19_netsim.txt``). It overwrites every
-  table, so software reloads the tables after it. While it runs, the syndrome
+  (``runs/r19_netsim.txt``). It overwrites every table, so software reloads
+  the tables after it. While it runs, the syndrome
   builder, the check scanner and the processing unit are stopped by the work
   clock gate.
 

@@ -140,22 +140,22 @@ activity from the RTL dumps as the IR check above:
 Results on the routed database of run R16 (before the work clock gate), of run
 R18, and of the release run R19:
 
-============ ====== ====== ============ ========= ============= =======
+============ ====== ====== ============ ========= ============== =======
 Window       Macros Cycles Power mW     Macros mW Of trial phase Verdict
-============ ====== ====== ============ ========= ============= =======
+============ ====== ====== ============ ========= ============== =======
 R16
 trial phase  23     625    40.15        3.65      100%
-group 1      14     322    51.25        15.20     127.7%        fail
-group 2      9      1,282  49.62        14.39     123.6%        fail
+group 1      14     322    51.25        15.20     127.7%         fail
+group 2      9      1,282  49.62        14.39     123.6%         fail
 R18
 trial phase  23     625    40.29        3.66      100%
-group 1      14     322    24.81        15.21     61.6%         pass
-group 2      9      1,282  23.23        14.40     57.7%         pass
+group 1      14     322    24.81        15.21     61.6%          pass
+group 2      9      1,282  23.23        14.40     57.7%          pass
 R19
 trial phase  23     625    40.40        3.66      100%
-group 1      14     322    24.92        15.21     61.7%         pass
-group 2      9      1,282  23.29        14.40     57.7%         pass
-============ ====== ====== ============ ========= ============= =======
+group 1      14     322    24.92        15.21     61.7%          pass
+group 2      9      1,282  23.29        14.40     57.7%          pass
+============ ====== ====== ============ ========= ============== =======
 
 On R16 both groups stand about 11 mW above the trial phase. The logic draws about the
 same in all three windows (36.5 mW in the trial phase, 36.1 and 35.3 mW in the
