@@ -22,13 +22,13 @@ and the undo, where work4 commits on 15 of its 16 trials. The drop stayed at
 The new check failed on R16 (SS views, placement parasitics, activity from the
 RTL dumps):
 
-============ ====== ======== ========= ============= =======
+============ ====== ======== ========= ============== =======
 Window       Cycles Power mW Macros mW Of trial phase Verdict
-============ ====== ======== ========= ============= =======
+============ ====== ======== ========= ============== =======
 trial phase  625    40.15    3.65      100%
-group 1      322    51.25    15.20     127.7%        fail
-group 2      1,282  49.62    14.39     123.6%        fail
-============ ====== ======== ========= ============= =======
+group 1      322    51.25    15.20     127.7%         fail
+group 2      1,282  49.62    14.39     123.6%         fail
+============ ====== ======== ========= ============== =======
 
 The logic drew 36.5 mW in the trial phase and 35.3 to 36.1 mW in the groups:
 every register is clocked on every cycle in both modes, and the sign-off's
