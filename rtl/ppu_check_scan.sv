@@ -13,7 +13,8 @@ module ppu_check_scan import ppu_pkg::*; (
 
   output logic                         done,
   output logic [12:0]                  unsat_total,
-  output logic [MAX_UNSAT-1:0][11:0]   unsat_checks
+  output logic [MAX_UNSAT-1:0][11:0]   unsat_checks,
+  output logic                         busy
 );
 
   localparam int FIFO_DEPTH = 5;
@@ -441,5 +442,11 @@ module ppu_check_scan import ppu_pkg::*; (
       end
     end
   end
+
+  // ACTIVITY
+  // Nothing but settled data registers changes while this is low, so the clock can stop.
+  assign busy = counting | (|count_stage) | (|row_decide) | list_active | list_idle | done
+                | (|read_count) | (|read_list) | (|wait_count) | (|wait_list) | (|data_count) | (|data_list)
+                | (|tally_valid) | (|emit_valid);
 
 endmodule

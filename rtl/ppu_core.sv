@@ -110,8 +110,8 @@ module ppu_core import ppu_pkg::*; (
   logic                       build_idle;
 
   // WORK CLOCK
-  // The syndrome builder, the check scanner and the processing unit are idle while the memory test
-  // runs, so their clock is stopped then, to keep the test below the trial phase's power.
+  // The processing unit is idle while the memory test runs, so its clock is stopped then, to keep the
+  // test below the trial phase's power.
   logic work_clk;
 
   ppu_clock_gate u_work_clock_gate (
@@ -122,8 +122,25 @@ module ppu_core import ppu_pkg::*; (
     .gated_clk   (work_clk)
   );
 
+  // BUILD CLOCK
+  // The syndrome builder runs from the sector's acceptance until the load has closed and its own
+  // pipeline, queues and column fetch are empty.
+  logic build_clk;
+  logic build_quiet;
+  logic build_enable;
+
+  assign build_enable = accept | load_open | ~build_quiet;
+
+  ppu_clock_gate u_build_clock_gate (
+    .clk         (clk),
+    .enable      (build_enable),
+    .reset       (reset),
+    .test_enable (gate_test),
+    .gated_clk   (build_clk)
+  );
+
   ppu_syndrome_build u_syndrome_build (
-    .clk         (work_clk),
+    .clk         (build_clk),
     .reset       (reset),
     .reset_early      (reset_early),
     .load_start  (accept),
@@ -140,7 +157,8 @@ module ppu_core import ppu_pkg::*; (
     .syn_wr_data (build_wr_data),
     .syn_wr_mask (build_wr_mask),
     .written     (written),
-    .idle        (build_idle)
+    .idle        (build_idle),
+    .quiet       (build_quiet)
   );
 
   logic                            scan_start;
@@ -149,9 +167,25 @@ module ppu_core import ppu_pkg::*; (
   logic [SYN_BANKS-1:0]            scan_rd_en;
   logic [SYN_BANKS-1:0][4:0]       scan_rd_addr;
   logic [MAX_UNSAT-1:0][11:0]      unsat_checks;
+  logic                            scan_busy;
+
+  // SCAN CLOCK
+  // The check scanner runs from its start until its done pulse has cleared.
+  logic scan_clk;
+  logic scan_enable;
+
+  assign scan_enable = scan_start | scan_busy;
+
+  ppu_clock_gate u_scan_clock_gate (
+    .clk         (clk),
+    .enable      (scan_enable),
+    .reset       (reset),
+    .test_enable (gate_test),
+    .gated_clk   (scan_clk)
+  );
 
   ppu_check_scan u_check_scan (
-    .clk          (work_clk),
+    .clk          (scan_clk),
     .reset        (reset),
     .reset_early       (reset_early),
     .start        (scan_start),
@@ -161,8 +195,17 @@ module ppu_core import ppu_pkg::*; (
     .syn_rd_data  (syn_rd_data),
     .done         (scan_done),
     .unsat_total  (scan_unsat),
-    .unsat_checks (unsat_checks)
+    .unsat_checks (unsat_checks),
+    .busy         (scan_busy)
   );
+
+  // GATE RULES
+  // A gate left open only costs power, which no output shows, so the rules are checked here. The
+  // load and the scan never overlap, and each unit's clock must be stopped during the other's phase.
+  assert property (@(posedge clk) disable iff (reset_early) scan_busy |-> !build_enable)
+    else $error("syndrome builder clock open during the check scan");
+  assert property (@(posedge clk) disable iff (reset_early) load_open |-> !scan_enable)
+    else $error("check scanner clock open during the load");
 
   // PROCESSING
   logic                       proc_start;

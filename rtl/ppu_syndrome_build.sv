@@ -21,7 +21,8 @@ module ppu_syndrome_build import ppu_pkg::*; (
   output logic [SYN_BANKS-1:0][15:0]   syn_wr_mask,
 
   output logic [SYN_BANKS-1:0][31:0]   written,       // word written in this sector
-  output logic                         idle
+  output logic                         idle,
+  output logic                         quiet          // idle, with no column fetch pending
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -502,6 +503,7 @@ module ppu_syndrome_build import ppu_pkg::*; (
   end
 
   assign idle = ~beat_valid & ~|delay_valid & ~place_valid & ~sweep_valid & (&row_idle);
+  assign quiet = idle & ~fetch & ~col_en & ~fetch_wait & ~raw_valid;
 
   // CHECKS
   assert property (@(posedge clk) disable iff (reset_early) span_valid |-> cur_valid)
