@@ -219,6 +219,7 @@ clean:
 # EQUIVALENCE
 include tools/equiv.mk
 include tools/mutant_equiv.mk
+include tools/rtl_equiv.mk
 
 # NETLIST SIMULATION
 include scripts/netlist_sim.mk
