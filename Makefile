@@ -2,7 +2,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth views floorplan bumps place cts route congestion gds handoff check test ci-flow signoff clean FORCE
+.PHONY: all synth views footprint floorplan bumps place cts route congestion gds handoff check test ci-flow signoff clean FORCE
 all: gds
 
 # CONTENT STAMPS
@@ -53,6 +53,14 @@ views: $(VIEWS)
 $(VIEWS) &: $(call stamps,scripts/macro_views.py)
 	python3 scripts/macro_views.py --out build/views > build/views.log
 	@cat build/views.log
+
+# FOOTPRINT
+# The die and the pins of a released layout, which the floorplan keeps and make check holds the abstract to.
+# It is committed, and rewritten only on purpose from that release's final DEF, for example
+#   make footprint FOOTPRINT_DEF=<release build>/flow/final.def FOOTPRINT_FROM="release 1.0 (commit ba6219c)"
+footprint:
+	@test -n "$(FOOTPRINT_DEF)" -a -n "$(FOOTPRINT_FROM)" || (echo "footprint: give FOOTPRINT_DEF and FOOTPRINT_FROM"; exit 1)
+	python3 scripts/footprint.py $(FOOTPRINT_DEF) --origin "$(FOOTPRINT_FROM)" --out flow/footprint.txt
 
 # LAYOUT
 # Each stage starts from the database that the stage before it saved, and saves its own as .odb and .def.
