@@ -70,7 +70,7 @@ run_stage = @mkdir -p $(LOGS); $(PNR) $(1) > $(LOGS)/$(2).log 2>&1 || (tail -40 
 
 floorplan: build/flow/3_pdn.odb
 
-build/flow/1_floorplan.odb: $(call stamps,build/synth/ppu_top.v flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC)) $(STAMPS)/tools.sha
+build/flow/1_floorplan.odb: $(call stamps,build/synth/ppu_top.v flow/floorplan.tcl flow/footprint.txt $(FLOW_COMMON) $(FLOW_SDC)) $(STAMPS)/tools.sha
 	$(call run_stage,flow/floorplan.tcl,1_floorplan)
 	@grep -h '^Floorplan:' $(LOGS)/1_floorplan.log
 

@@ -382,12 +382,17 @@ mbist    memory test                                               ``clk`` 1.4 G
 Floorplan
 ---------
 
-The outline is a rectangle at 1.6:1, long side east-west, at 62% utilization of
-synthesized cells and macros. The macros take 10,307 um2 (12 x 702 + 8 x 102 +
-361 + 2 x 351). The frozen RTL synthesizes to 12,427 um2 of cells, so the core
-is ``sqrt((12,427 + 10,307) / 0.62 x 1.6)`` = 242.2 um wide and 151.5 um high.
-Timing repair and the tree take it to about 67% after placement and 69% at
-global route.
+The outline was sized as a rectangle at 1.6:1, long side east-west, at 62%
+utilization of synthesized cells and macros. The macros take 10,307 um2 (12 x
+702 + 8 x 102 + 361 + 2 x 351). The frozen RTL synthesizes to 12,427 um2 of
+cells, so the core is ``sqrt((12,427 + 10,307) / 0.62 x 1.6)`` = 242.2 um wide
+and 151.5 um high. Timing repair and the tree take it to about 67% after
+placement and 69% at global route.
+
+From release 1.1 on, the die of release 1.0 (243.972 x 153.36 um) and its pins
+are fixed. The floorplan reads both from the footprint file
+(``flow/footprint.txt``), keeps the core 1.08 um inside the die at 241.812 x
+151.2 um whatever the cell area, and prints the utilization that results.
 
 Data flows west to east. The sector input, the syndrome builder and the two
 tables sit at the west end, the lanes, crossbar, ranker and flip trial unit in

@@ -6,8 +6,41 @@ read_sdc constraints/ppu_flow.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
+# FOOTPRINT
+# The die and the signal pins come from the footprint file, which holds those of a released layout, so
+# that a change of the cells moves neither. Supply pins are skipped here, since the power grid stage draws them.
+set footprint flow/footprint.txt
+set die {}
+set footprint_pins {}
+set file [open $footprint]
+foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
+    }
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+        units {}
+        die {
+            set die [lrange $words 1 end]
+        }
+        pin {
+            lassign $words - name direction layer edge x0 y0 x1 y1
+            if {$edge ne "none"} {
+                dict lappend footprint_pins $name [list $layer $x0 $y0 $x1 $y1]
+            }
+        }
+        default {
+            error "$footprint: unparsed line: $line"
+        }
+    }
+}
+close $file
+if {[llength $die] != 4 || [dict size $footprint_pins] == 0} {
+    error "$footprint: no die or no signal pins"
+}
+
 # CORE SIZE
-# The core holds the synthesized cells and the macros at the starting utilization, in a 1.6:1 rectangle.
+# The core keeps its margin inside the fixed die, in whole sites and rows.
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -20,20 +53,22 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 
+lassign $die die_left die_bottom die_right die_top
 set site_width 0.054
 set row_height 0.270
-set core_width [expr {$site_width * ceil(sqrt($core_area * $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * ceil(sqrt($core_area / $core_aspect) / $row_height)}]
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height]
+set core_width [expr {$site_width * round(($die_right - $die_left - 2 * $core_margin) / $site_width)}]
+set core_height [expr {$row_height * round(($die_top - $die_bottom - 2 * $core_margin) / $row_height)}]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.3f" \
+    $cell_area $macro_area $core_width $core_height [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_left [expr {$die_left + $core_margin}]
+set core_bottom [expr {$die_bottom + $core_margin}]
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
 initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+    -die_area $die \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 
 # MACROS
@@ -95,11 +130,6 @@ set syndrome [banks fakeregfile_32x46 g_syn 8]
 set column_table [one_macro fakeram7_128x64 *u_mem_col*]
 set row_table [one_macro fakeram7_256x32 *u_mem_row*]
 set flip_log [one_macro fakeram7_256x32 *u_mem_log*]
-
-set core_left $core_margin
-set core_bottom $core_margin
-set core_right [expr {$core_margin + $core_width}]
-set core_top [expr {$core_margin + $core_height}]
 
 # The reliability banks stand in two rows of three mirrored pairs, and each pair turns its pins to one
 # shared channel. The lower row (banks 0 to 5) stands on the south edge. The upper row (banks 6 to 11)
@@ -292,39 +322,37 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_mast
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# Each port goes to the edge of its name prefix. The clocks enter at the middle of their edges.
-set edge_of {west left east right north top south bottom}
-set ports_on {}
+# Every signal port goes exactly where the footprint has it, and place_pin leaves it FIXED. A port that the
+# footprint lacks, or a footprint pin that the design lacks, stops the stage.
+set unlisted {}
 foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    set side ""
-    foreach {prefix edge} $pin_sides {
-        if {[string match "${prefix}*" $name]} {
-            set side $edge
-            break
-        }
-    }
-    if {$side eq ""} {
-        error "port $name has no edge in pin_sides"
-    }
-    if {$name in {clk axi_clk tap_tck}} {
-        set length [expr {$side in {west east} ? $die_height : $die_width}]
-        set_io_pin_constraint -pin_names $name \
-            -region [format "%s:%.3f-%.3f" [dict get $edge_of $side] [expr {$length / 2 - 1}] [expr {$length / 2 + 1}]]
-    } else {
-        dict lappend ports_on $side $name
+    if {![dict exists $footprint_pins [$bterm getName]]} {
+        lappend unlisted [$bterm getName]
     }
 }
-# The bank field reaches the east edge, so the east ports stay within the middle band.
-dict for {side names} $ports_on {
-    if {$side eq "east"} {
-        set_io_pin_constraint -pin_names $names \
-            -region [format "right:%.3f-%.3f" [expr {$band_bottom + 1}] [expr {$band_top - 1}]]
-    } else {
-        set_io_pin_constraint -pin_names $names -region "[dict get $edge_of $side]:*"
+if {[llength $unlisted] > 0} {
+    error "[llength $unlisted] ports not in $footprint: [lrange $unlisted 0 9]"
+}
+set absent {}
+foreach name [dict keys $footprint_pins] {
+    if {[$block findBTerm $name] eq "NULL"} {
+        lappend absent $name
     }
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
+if {[llength $absent] > 0} {
+    error "[llength $absent] pins of $footprint not in the design: [lrange $absent 0 9]"
+}
+
+dict for {name shapes} $footprint_pins {
+    if {[llength $shapes] != 1} {
+        error "$footprint: $name has [llength $shapes] shapes, the floorplan places one"
+    }
+    lassign [lindex $shapes 0] layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+}
+puts "Floorplan: die [join $die { }] um, [dict size $footprint_pins] pins placed from $footprint"
 
 write_db build/flow/1_floorplan.odb
 write_def build/flow/1_floorplan.def

@@ -1,7 +1,7 @@
 # FLOORPLAN
-set core_utilization 0.62          ;# of synthesized cell area plus macro area
+set core_utilization 0.62          ;# of synthesized cell area plus macro area, at which the fixed die was sized
 set core_aspect 1.6                ;# width over height, long side east-west
-set core_margin 1.08               ;# die edge to core, two rows
+set core_margin 1.08               ;# die edge to core, two rows, inside the die of the footprint
 set macro_halo 2.16                ;# keep-out around every macro, also the rows' halo for taps
 set channel_width 21.6             ;# pin channel between a mirrored pair of reliability banks
 set tap_distance 25
@@ -10,6 +10,7 @@ set bank_mouth_width 12.0          ;# the bank registers' fence reaches this far
 set bank_fence_fill 0.5            ;# share of the fence that the bank registers fill
 
 # PINS
+# The floorplan places the pins from the footprint. The checks hold them to these edges and layers.
 # Port name prefixes and the edge that holds them; the first prefix that fits counts.
 set pin_sides {
     sin_ west clk west rst_n west
