@@ -166,6 +166,9 @@ $(HANDOFF)/ppu_top_%.lib: $(call stamps,build/flow/final.odb flow/handoff.tcl $(
 	CORNER=$* $(PNR) flow/handoff.tcl > $(LOGS)/handoff_$*.log 2>&1 || (tail -20 $(LOGS)/handoff_$*.log; exit 1)
 	@tail -1 $(LOGS)/handoff_$*.log
 
+# The slow corner's session writes the abstract.
+$(HANDOFF)/ppu_top.lef: $(HANDOFF)/ppu_top_ss.lib ;
+
 $(HANDOFF)/ppu_top_%.sdc: $(HANDOFF)/ppu_top_ss.lib $(call stamps,flow/handoff_sdc.tcl $(FLOW_SDC) constraints/ppu_%.sdc)
 	MODE=$* $(PNR) flow/handoff_sdc.tcl > $(LOGS)/handoff_$*_sdc.log 2>&1 || (tail -20 $(LOGS)/handoff_$*_sdc.log; exit 1)
 	@tail -1 $(LOGS)/handoff_$*_sdc.log
@@ -175,7 +178,9 @@ $(HANDOFF)/ppu_top.gds: build/flow/final.gds
 	cp $< $@
 
 # CHECKS
-check: build/flow/3_pdn.odb build/flow/4_place.odb build/flow/reports/place_func.rpt build/flow/reports/place_mbist.rpt
+check: build/flow/3_pdn.odb build/flow/4_place.odb build/flow/reports/place_func.rpt build/flow/reports/place_mbist.rpt \
+        $(HANDOFF)/ppu_top.lef
+	python3 scripts/check_footprint.py $(HANDOFF)/ppu_top.lef --footprint flow/footprint.txt
 	python3 scripts/bump_sources.py build/flow/3_pdn.def --toml build/flow/bumps.toml
 	diff -u signoff/ppu.bumps.toml build/flow/bumps.toml
 	python3 scripts/check_floorplan.py build/flow/4_place.def --settings flow/settings.tcl --chains build/flow/chains.txt
