@@ -124,9 +124,9 @@ build/flow/6_3_eco.odb: $(call stamps,build/flow/6_2_detail_route.odb flow/eco.t
 	$(call run_stage,flow/eco.tcl,6_3_eco)
 	@grep -h -E '^Finish route:' $(LOGS)/6_3_eco.log
 
-build/flow/final.odb: $(call stamps,build/flow/6_3_eco.odb flow/finish.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)) $(STAMPS)/tools.sha
+build/flow/final.odb: $(call stamps,build/flow/6_3_eco.odb flow/finish.tcl flow/report_stage.tcl flow/clock_report.tcl $(FLOW_COMMON) $(FLOW_SDC)) $(STAMPS)/tools.sha
 	$(call run_stage,flow/finish.tcl,6_4_finish)
-	@grep -h -E '^(Detailed route|Stage route):' $(LOGS)/6_4_finish.log
+	@grep -h -E '^(Detailed route|Stage route|Clock gates):' $(LOGS)/6_4_finish.log
 
 build/flow/route.png: $(call stamps,build/flow/final.odb flow/picture.tcl)
 	STAGE=final PICTURE_OUT=$@ $(PICTURE) flow/picture.tcl > $(LOGS)/route_picture.log 2>&1 || (tail -20 $(LOGS)/route_picture.log; exit 1)

@@ -59,3 +59,4 @@ if {[catch {extract_parasitics -for_timing -ext_model_file $platform/rcx_pattern
 }
 source flow/report_stage.tcl
 report_stage route
+source flow/clock_report.tcl
