@@ -50,6 +50,10 @@ set axi_root_aim 10.0               ;# ps, gap that the root delay aims at, sinc
 set axi_root_buffer BUFx2_ASAP7_75t_L
 set axi_root_fine_buffer BUFx2_ASAP7_75t_SL
 set macro_pins_after_tree 0         ;# 1 holds the SRAM clock pins back from the tree builder
+# The repair may size a clock gate only among these. They are RVT like the tree's buffers, so that a gated
+# branch keeps its balance with the ungated ones from SS to FF. The DC gates load the clock with 5.6 fF
+# instead of 2.1 fF at 2.3 times the area, for drive that a gate with the tree's buffers below it has no use for.
+set clock_gate_cells {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 set cts_setup_margin 5.0            ;# ps
 set hold_margin 10.0                ;# ps, at FF
 

@@ -29,5 +29,14 @@ foreach memory $memories {
 }
 
 # CELL CHOICE
-# The same bars as in synthesis. Scan flops come only from the swap after the floorplan.
+# The same bars as in synthesis. Scan flops come only from the swap after the floorplan. Clock gates are
+# sized only among clock_gate_cells of the settings.
 set dont_use {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+foreach library [get_libs *] {
+    foreach cell [get_lib_cells -quiet [get_name $library]/ICG*] {
+        if {[get_name $cell] ni $clock_gate_cells} {
+            lappend dont_use [get_name $cell]
+        }
+    }
+}
+set dont_use [lsort -unique $dont_use]
