@@ -201,11 +201,14 @@ module ppu_core import ppu_pkg::*; (
 
   // GATE RULES
   // A gate left open only costs power, which no output shows, so the rules are checked here. The
-  // load and the scan never overlap, and each unit's clock must be stopped during the other's phase.
+  // load and the scan never overlap, each unit's clock must be stopped during the other's phase,
+  // and both are stopped while the memory test runs.
   assert property (@(posedge clk) disable iff (reset_early) scan_busy |-> !build_enable)
     else $error("syndrome builder clock open during the check scan");
   assert property (@(posedge clk) disable iff (reset_early) load_open |-> !scan_enable)
     else $error("check scanner clock open during the load");
+  assert property (@(posedge clk) disable iff (reset_early) mbist_active |-> !(build_enable | scan_enable))
+    else $error("syndrome builder or check scanner clock open during the memory test");
 
   // PROCESSING
   logic                       proc_start;
