@@ -36,6 +36,28 @@ proc clock_port {net} {
     return ""
 }
 
+# The first clock gate above a flop, or an empty name where its clock comes from the port without one.
+proc gate_above {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set source [$driver getInst]
+        if {[regexp {^ICG} [[$source getMaster] getName]]} {
+            return [$source getName]
+        }
+        set net [[$source findITerm A] getNet]
+    }
+    return ""
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -51,7 +73,7 @@ foreach inst [$block getInsts] {
         error "scan flop [$inst getName] is clocked by '$clock'"
     }
     lassign [centre $inst] x y
-    lappend flops [list $inst $clock $x $y]
+    lappend flops [list $inst $clock $x $y [gate_above $inst]]
 }
 set total [llength $flops]
 if {$total < $chain_count} {
@@ -136,9 +158,24 @@ file mkdir build/flow
 set listing [open build/flow/chains.txt w]
 puts $listing "# chain order cell clock"
 set lockups 0
+# Within a slice the clk flops go gate by gate, each gate's flops in a snake of their own. A link between
+# the branches of two gates carries their skew, and such links, a tenth of the total, took three quarters of
+# the hold buffers on scan inputs in run R21.
+proc by_gate {members} {
+    set groups {}
+    foreach entry $members {
+        dict lappend groups [lindex $entry 4] $entry
+    }
+    set ordered {}
+    foreach gate [lsort [dict keys $groups]] {
+        lappend ordered {*}[snake [dict get $groups $gate]]
+    }
+    return $ordered
+}
+
 foreach chain [lsort -integer [dict keys $slices]] {
     set members [dict get $slices $chain]
-    set core_part [snake [lsearch -all -inline -exact -index 1 $members clk]]
+    set core_part [by_gate [lsearch -all -inline -exact -index 1 $members clk]]
     set axi_part [snake [lsearch -all -inline -exact -index 1 $members axi_clk]]
     set ordered [concat $core_part $axi_part]
     set last [expr {[llength $ordered] - 1}]
@@ -151,7 +188,7 @@ foreach chain [lsort -integer [dict keys $slices]] {
     set previous_clock ""
     set previous_inst ""
     foreach entry $ordered {
-        lassign $entry inst clock x y
+        lassign $entry inst clock x y gate
         # A DLLx1 on the launching flop's clock net holds the data through its high phase into the axi_clk flops.
         if {$previous_clock eq "clk" && $clock eq "axi_clk"} {
             set name "scan_lockup_$chain"
