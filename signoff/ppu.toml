@@ -28,6 +28,12 @@ sdc = ["constraints/ppu_capture.sdc"]
 name = "mbist"
 sdc = ["constraints/ppu_mbist.sdc"]
 
+# GOALS
+# Release 1.1: the trial window's power at TT at least 20% below release 1.0's 53.53 mW (run R19).
+[[goal]]
+figure = "power_mw"
+max = 42.8
+
 # MACROS
 # The Liberty views are run-time copies with the sheet's clock energy (scripts/macro_views.py).
 [[macro]]
