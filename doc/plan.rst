@@ -277,9 +277,70 @@ because the synchronizer's output changes at any time on assertion: only the
 retimed reset may reach logic, a clock gate's enable or the other synchronous
 domain, so that assertion as well as release arrives on a clock edge. Only the
 synchronizer stages and the TAP use asynchronous resets, and they are not
-scanned; the retiming flops are. ``ppu_clock_gate`` ORs the domain's synchronized reset into its
+scanned; the retiming flops are. ``ppu_clock_gate`` ORs the domain's retimed reset into its
 enable, so that a synchronous reset reaches registers behind a closed gate. The
 minimum reset lengths and what each reset does alone are in the interface note.
+
+Clock gates
+^^^^^^^^^^^
+
+Every clock gate is a ``ppu_clock_gate``: the kit's ICG cell, with the
+domain's retimed reset ORed into its enable and ``gate_test`` on its test
+enable. The enable in a cycle decides whether the edge at the end of that cycle
+reaches the registers behind the gate. Three gates stop whole units, and one
+gate on each macro clock pin follows that port's access.
+
+=================== =============================== ============================== ================================
+Gate                Registers                       Enable                         Closed
+=================== =============================== ============================== ================================
+u_build_clock_gate  syndrome builder (3,285)        the cycle that accepts a       from the end of the build after
+                                                    sector, ``load_open``, or the  the load to the next accepted
+                                                    builder not quiet              sector: check scan, expansion,
+                                                                                   trials, memory test
+u_scan_clock_gate   check scanner (3,395)           ``scan_start``, or the         all but the count and list
+                                                    scanner busy                   passes, about 40 to 130 cycles
+                                                                                   a sector
+u_work_clock_gate   lanes, crossbar, ranker, flip   ``mbist_active`` low           memory test
+                    trial unit, processing control
+                    (8,786)
+macro clock gates   one clock pin of a macro (31)   that port's access, or the     cycles without an access
+                                                    memory test's access
+=================== =============================== ============================== ================================
+
+The builder is quiet when no beat is in its pipeline, its row queues, reads and
+merges are empty, and no column table fetch is issued or pending. The scanner is
+busy while its count pass, the offset and decision stages, the list pass, its
+read pipeline or its done pulse are under way. While a unit's gate is closed,
+only data registers that the unit reads again only after its next start (the
+settling stages of its pipelines) can hold other values than they would on a
+free clock, so the ports behave as with every register clocked. Two assertions
+in ``ppu_core`` hold the rules of the two gates, which no port shows: the
+builder's clock is stopped during the check scan, the scanner's during the
+load, and both while the memory test runs.
+
+The trial phase, which sets the power peak, runs the lanes, the crossbar and the
+flip trial unit, and reads the ranker. The syndrome builder and the check
+scanner are idle in it and hold a third of the registers, and their two gates
+are the whole gain over release 1.0, whose trial window drew 53.5 mW at TT. We did not let synthesis infer gates for shared enables. In
+release 1.0 the units that work in the trial phase drew about 10 mW in their
+registers, of which inferred gates could save part. In a trial of inferred
+gating (run T1) the gates deepened the tree by one level, took the repair to
+larger gates, and the global route failed its timing and hold. The ranker (2,651
+registers, idle in the trials except for its read port) could have a gate of its
+own, but the trial phase would then come within a few milliwatts of the memory
+test groups (Memory test).
+
+Cells. The repair sizes the gates only among ICGx1 to ICGx5 at RVT. The tree's
+buffers are BUFx4, BUFx8 and BUFx12 at RVT, and a gate of another threshold
+drifts against the ungated branches between SS and FF. The DC gates load the
+clock with 5.6 fF instead of 2.1 fF at 2.3 times the area, for drive that a gate
+with the tree's buffers below it does not need.
+
+Tree. The placer puts each unit gate among its registers, and the tree builder
+builds a tree below each gate and balances the gated trees with the ungated
+registers. The route stage reports every gate's cell and place, its sinks, their
+insertion at SS and FF, and the offset of each gated group's mean from that of
+the ungated registers (``build/flow/reports/clock_gates.rpt``).
 
 Table access handshake
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -309,6 +370,14 @@ scanned. In shift mode both clocks carry the 200 MHz tester clock.
 are forced on during capture, and whether the core and AXI resets are held
 released during capture or follow their ports. In shift, the gates are open
 (``scan_en``) and the resets are held released.
+
+Every clock gate takes ``gate_test = scan_en | (scan_mode & SCAN_CFG[0])`` on its
+test enable: the three unit gates, the 31 macro gates and no other, since
+synthesis infers none. In shift every gate is open. In capture each gate follows
+its enable, or is open when ``SCAN_CFG[0]`` is 1. In functional operation
+``scan_mode`` and ``scan_en`` are 0 and the test enable is 0. The netlist has no
+gate that the RTL lacks, so the routed netlist equals the RTL with ``scan_mode``
+free as well.
 
 The macros are not held in shift. ``scan_en`` opens every macro clock gate,
 and the access enables, addresses and write data come from chain flops, so each
@@ -352,20 +421,25 @@ both take about 2,600 cycles: 5,200 for the whole test, under the 6,000 cycle
 target. A group draws at most 6 x 1.5 + 8 x 0.8 = 15.4 mW of macro power.
 
 The staggered start alone cannot keep the memory test below the functional
-peak. The trial phase clocks every register but reads few macros, so a group of
-six reliability banks on the same clock draws about 11 mW more, and at least six
-banks must run together to end within 6,000 cycles. The syndrome builder, the
-check scanner and the processing unit therefore run on a work clock behind one
-clock gate (``u_work_clock_gate``), which is closed while ``mbist_active`` is 1.
-These units hold about 14,000 of the 19,700 registers and are idle in the test,
-because the sequencer starts it only with the core idle. The sector input and
-output, the sector control and the memory wrappers keep ``clk``, so a sector
-that arrives during the test is still dropped and counted.
+peak. The trial phase clocks most registers but reads few macros, so with every
+register on one clock a group of six reliability banks drew about 11 mW more
+than the trial phase (release 1.0), and at least six banks must run together to
+end within 6,000 cycles. The processing unit
+therefore runs on a work clock behind one clock gate (``u_work_clock_gate``),
+which is closed while ``mbist_active`` is 1, and the syndrome builder and the
+check scanner, behind gates of their own, are closed whenever they are idle
+(Clock gates). These units hold about 15,500 of the 19,700 registers and are idle
+in the test, because the sequencer starts it only with the core idle. The sector
+input and output, the sector control and the memory wrappers keep ``clk``, so a
+sector that arrives during the test is still dropped and counted.
 
 The start comes from the TAP (``MBIST_CTRL.start``) through a synchronizer, and
 acts only while ``scan_mbist_en`` is 1. The memory test multiplexers are also
 gated by ``scan_mbist_en``. An unreset TAP can therefore never start a test in
-functional operation.
+functional operation. The test runs with ``scan_mode`` and ``scan_en`` at 0 (mode
+``mbist``), so every gate follows its enable. With ``scan_mode`` at 1 and
+``SCAN_CFG[0]`` set, every gate would be held open and the test would draw more
+than the trial phase.
 
 Modes
 ^^^^^
