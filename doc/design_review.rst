@@ -7,7 +7,9 @@ budgets across boundaries and corners, clock and power plans, and the design's
 own hazards. Each finding that held is one row below, with its fix in the
 specification and the test or run that covers it. A second pass over the plan
 added rows S1 to S4, and a read of the first sign-off records added rows S5
-to S7.
+to S7. The clock gates of release 1.1 had a review of their own, by the same
+method on the requirements and the specification alone, which added rows S8 to
+S10.
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +195,41 @@ to S7.
        power in shift is at most 3.8 mW.
      - Scan shift simulation on the routed netlist (every chain shifts with
        the macros accessed)
+   * - S8
+     - The gates of release 1.1 take the builder and scanner clocks out of the
+       trial phase, while the memory test already ran without them. The
+       memory test's margin to the trial phase therefore shrinks by the whole
+       gain, and at least six reliability banks must still run together.
+     - high
+     - Measured, not assumed: both groups stay below the gated trial phase,
+       with the ranker left on its clock. A gate on the ranker, or a further
+       cut, would first need the syndrome banks tested one after another
+       within their group (about 2,560 cycles, 11.4 mW of macros at most).
+     - ``make mbist-peak`` and ``make ir-mbist`` on the routed layout of
+       every release run.
+   * - S9
+     - Only the work clock has ``mbist_active`` in its enable. Nothing held
+       the builder's and the scanner's clocks stopped during the memory test,
+       and a test run with ``scan_mode`` at 1 and ``SCAN_CFG[0]`` set would
+       hold every gate open.
+     - medium
+     - An assertion that both clocks are stopped while ``mbist_active`` is 1,
+       beside those of the load and the scan. The acceptance of a sector and
+       the start of the test exclude each other (the start waits for
+       ``core_idle``, which a seen ``sin_sos`` clears, and acceptance needs
+       ``mbist_active`` low). The test runs with ``scan_mode`` at 0, as the
+       specification (Memory test) now states.
+     - Assertions in every bench run; with the builder's enable held open the
+       runs ``mbist`` and ``workload`` stop on them.
+   * - S10
+     - The specification named the synchronizer's output as the reset on a
+       gate's enable, which changes while the gate's latch is open; it also
+       gave the scanner's open time and the builder's closed phases wrongly.
+     - low
+     - Text corrected. The gate takes the retimed reset, as the RTL has it,
+       the scanner runs 40 to 130 cycles a sector, and the builder runs while
+       the next sector loads during the output.
+     - Reading of ``ppu_core`` and ``ppu_clock_gate`` against the text.
 
 Changes made after the review
 -----------------------------
@@ -225,6 +262,12 @@ had a review pass of their own yet.
    * - The SRAM clock pins stay on the tree while it is built
      - Hanging them on afterwards left hold at -133 ps
      - Run R05
+   * - Within each slice the scan chain takes the flops of one clock gate
+       after another
+     - A link between two gates' branches carries their skew into the hold
+       check of the scan input
+     - Runs R21 and R22: hold buffers from 9,259 to 4,067; scan shift
+       simulation on the routed netlist
    * - Reliability reads by several lanes are not merged, only syndrome reads
      - Reliability banks are about 8% busy; saves about 400 cells a lane
      - Bench process cycles (2,855 against 5,500)
