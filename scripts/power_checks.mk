@@ -3,7 +3,7 @@ include tools/power.mk
 # POWER CHECKS
 # The memory test IR drop and the macro power check read dumps of the RTL bench, made here with the
 # bench's own period. The kit's cell models cover the clock gate cells that the RTL instantiates.
-.PHONY: ir-mbist mbist-peak macro-power check-vt
+.PHONY: ir-mbist mbist-peak macro-power check-vt power-breakdown
 
 POWER_OUT := build/power
 POWER_DB ?= build/flow/final.odb
@@ -69,3 +69,20 @@ macro-power: $(POWER_OUT)/bench/workload.vcd views
 
 check-vt:
 	python3 scripts/check_vt.py $(VT_DEF) --settings flow/settings.tcl
+
+# The sign-off run's power by unit and kind, from its own layout, parasitics and activity. The same timer
+# session then holds every register's data pins still, which parts the registers' clock pin power.
+BREAKDOWN_SIGNOFF ?= build/signoff/ppu
+BREAKDOWN_OUT := $(POWER_OUT)/breakdown
+BREAKDOWN_INPUTS := power/instances.tsv power/ports.sdc activity/activity.tcl layout/final.def parasitics/TT.spef
+
+power-breakdown:
+	@for file in $(BREAKDOWN_INPUTS); do \
+	    test -f $(BREAKDOWN_SIGNOFF)/$$file || { echo "power-breakdown: no $(BREAKDOWN_SIGNOFF)/$$file"; exit 1; }; \
+	done
+	rm -rf $(BREAKDOWN_OUT)
+	@mkdir -p $(BREAKDOWN_OUT)
+	BREAKDOWN_SIGNOFF=$(BREAKDOWN_SIGNOFF) BREAKDOWN_OUT=$(BREAKDOWN_OUT) \
+	    $(POWER_TIMEOUT) $(PNR) scripts/power_breakdown.tcl > $(BREAKDOWN_OUT)/timer.log 2>&1 \
+	    || (tail -20 $(BREAKDOWN_OUT)/timer.log; echo "power-breakdown: the timer session failed"; exit 1)
+	python3 scripts/power_breakdown.py --signoff $(BREAKDOWN_SIGNOFF) --dir $(BREAKDOWN_OUT)
