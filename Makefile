@@ -223,6 +223,7 @@ signoff:
 	$(MAKE) ir-mbist || status=1; \
 	$(MAKE) mbist-peak || status=1; \
 	$(MAKE) macro-power SIGNOFF_POWER_TSV=$(SIGNOFF_OUT)/power/instances.tsv || status=1; \
+	$(MAKE) power-breakdown BREAKDOWN_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
 	$(MAKE) equiv || status=1; \
 	exit $$status
 
