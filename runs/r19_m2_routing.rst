@@ -109,8 +109,9 @@ rebuilt the same DEF and gave the same figures, in 3,752 s with exit 0
    PASS  record       26 of 26 items passed, 0 s
    SIGNOFF PASS ppu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Every own check passed with R19's figures. ``ba6219c`` is release 1.0, marked
-by the annotated tag ``v1.0``.
+Every own check passed with R19's figures. ``ba6219c`` is release 1.0. The
+README's table of releases names it by its commit and its run, since a tag
+does not reach the landed repository.
 
 Margin of the release layout
 ----------------------------
