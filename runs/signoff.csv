@@ -9,17 +9,17 @@ ppu,bench_trial_start_ns,62703.8
 ppu,bench_trial_window_cycles,625
 ppu,bench_trial_window_trials,128
 ppu,bench_trials,128
-ppu,cell_area_um2,15094
+ppu,cell_area_um2,14907.4
 ppu,core_area_um2,36562
 ppu,die_area_um2,37415.5
-ppu,excepted_endpoints,15846
+ppu,excepted_endpoints,15612
 ppu,exceptions,18
-ppu,hold_slack_ns,0.009955
+ppu,hold_slack_ns,0.012907
 ppu,max_delays_ns,0.7
 ppu,period_ns,0.71428
-ppu,power_mw,53.5344
-ppu,setup_slack_ns,0.022495
-ppu,synth_cells,87259
-ppu,timed_endpoints,163580
+ppu,power_mw,37.6531
+ppu,setup_slack_ns,0.0149
+ppu,synth_cells,87280
+ppu,timed_endpoints,163583
 ppu,trials_per_lane,32
-ppu,wire_length_um,778745
+ppu,wire_length_um,760483
