@@ -3,13 +3,65 @@ Actinolite-PPU integration notes
 
 ``ppu_top`` is one flat block of 243.972 by 153.36 um in ASAP7 with 23 SRAM
 macros, timed at 1.4 GHz at SS (0.63 V, 100 C). The views and figures below are
-those of run R19, a ``make signoff`` of a clean checkout of ``1f6ca11``
-(102,236 placed cells), unless a row names another run. R19 is signed off
-(``SIGNOFF PASS``, every own check passing), and run R20 of release 1.0
-(``ba6219c``, tag ``v1.0``) rebuilt the same layout with the same figures. Signal
-pins sit on the die edges that Interface gives each port, on M4 at the west and
-east and on M5 at the north and south. M8 and M9 hold the supply mesh and no
-signals, and the abstract obstructs both layers over the whole block.
+those of run R23 unless a row names another run. R23 is the run of the 1.1
+design, a ``make signoff SIGNOFF_FLAGS=--record`` of a clean checkout of
+``453c392`` (100,129 placed cells), and it is signed off (``SIGNOFF PASS``,
+every own check passing). Release 1.1 will be the commit whose clean ``make
+signoff``, the release run R24, repeats R23. Release 1.0 is ``ba6219c``, with
+runs R19 and R20 on the same layout and figures. Signal pins sit on the die
+edges that Interface gives each port, on M4 at the west and east and on M5 at
+the north and south. M8 and M9 hold the supply mesh and no signals, and the
+abstract obstructs both layers over the whole block.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds three clock gates that stop whole units. The syndrome builder
+and the check scanner are stopped whenever they are idle, and the processing
+unit while the memory test runs (specification, section Clock gates). The gates
+are ICGx1 to ICGx5 cells at RVT, and the scan chains take the flops of one gate
+after another within each slice. For the chip this means:
+
+* Power. The trial phase of the workload draws 37.65 mW at TT in the sign-off,
+  against 53.53 mW in release 1.0. Almost all of the saving is the clock of the
+  builder and the scanner, which are idle in that phase (Power checks, section
+  Power by unit and kind). The memory test groups stay below the trial phase,
+  at 84.4% and 79.0% of it (61.7% and 57.7% in 1.0).
+* Clock insertion. At the port registers ``clk`` and ``axi_clk`` now arrive 1
+  to 16 ps later and ``tap_tck`` 12 to 19 ps earlier (table below). The SoC
+  must balance its tree to the new figures.
+* Crossings. The worst path from ``clk`` to ``axi_clk`` keeps +20.7 ps of setup
+  slack at SS after the route, against +80.6 ps in 1.0 (Clocks below).
+* IR drop. The static drop in the trial phase falls from 1.15% (VDD) and 1.11%
+  (VSS) to 0.82% and 0.87%. In the memory test at 1.25 times its power, group 1
+  falls from 1.86% and 1.83% to 1.49% and 1.59%, and group 2 rises from 0.78%
+  and 1.06% to 1.06% and 1.12%.
+* Footprint. The outline and every pin are those of 1.0, fixed in
+  ``flow/footprint.txt``. ``make check`` compares the hand-off abstract with it
+  (outline and 297 pins by name, direction, layer, edge and position), and
+  ``ppu_top.pins`` is unchanged.
+* Scan. The 24 chains keep their lengths, but most flops have a new position,
+  so patterns and masks must be made again from the new ``ppu_top.chains``.
+  There are 5 lockup latches (6 in 1.0). The chain description again marks
+  2,141 capture X sources from the 23 macros, spread differently over the
+  chains.
+* Behavior at the ports is unchanged. The locked bench of 1.0 passes on
+  the 1.1 RTL with the same figures (3,253 process cycles, a latency of 9,216
+  cycles, 5,118 memory test cycles). An equivalence run of the 1.1 RTL against
+  that of 1.0 did not decide. The gated builder's address registers hold where
+  those of 1.0 went on following an idle pipeline, and the equivalence checker
+  compares the pins of a macro in every cycle whether it is enabled or not
+  (Tools, section Release equivalence).
+
+Mean clock arrival at the port registers in the sign-off runs, in ps:
+
+=========== ======== ======== ======== ======== ======== ========
+Clock       SS, R19  SS, R23  TT, R19  TT, R23  FF, R19  FF, R23
+=========== ======== ======== ======== ======== ======== ========
+clk         370.3    384.5    263.4    268.7    202.3    203.3
+axi_clk     364.6    380.7    257.7    270.8    196.4    208.0
+tap_tck     204.7    185.3    142.7    128.2    107.8    95.6
+=========== ======== ======== ======== ======== ======== ========
 
 Hand-off views
 --------------
@@ -45,19 +97,19 @@ ppu_top.bist             memory test: controller, group and start of each macro,
 
 The kit has one set of extraction rules (the platform's ``rcx_patterns.rules``),
 and the sign-off command also uses it at every corner. Every SPEF and every
-model rests on typical RC (the sign-off run of R19 read 132.53 pF of wire at SS,
-TT and FF alike). The slow model's wire delays are not taken at maximum RC, nor the
+model rests on typical RC (the sign-off run read 128.45 pF of wire at SS, TT
+and FF alike). The slow model's wire delays are not taken at maximum RC, nor the
 fast model's at minimum RC, so the chip timing should add its own margin for
 wire variation on the paths through the block's ports.
 
 The models carry the clock trees. The rising clock tree paths at the least
-input slew in the models of R19 are:
+input slew are:
 
 =========== ================== ==================
 Clock       SS, min to max     FF, min to max
 =========== ================== ==================
-clk         338.9 to 392.5 ps  183.2 to 218.3 ps
-axi_clk     344.2 to 363.4 ps  187.1 to 196.1 ps
+clk         322.4 to 368.7 ps  173.1 to 203.7 ps
+axi_clk     363.9 to 378.8 ps  200.0 to 207.3 ps
 =========== ================== ==================
 
 The models leave out exceptions given
@@ -88,32 +140,47 @@ from ``tap_tck`` passes a two-flop synchronizer and is bounded by
 ``axi_clk`` carry the 200 MHz tester clock.
 
 The two trees were built apart, and the root of ``axi_clk`` was then delayed
-(8 buffers, from 219.5 ps at SS) until its mean insertion at SS came within
-20 ps of that of ``clk``. Mean insertion in ps:
+(7 buffers, from 268.4 ps at SS) until its mean insertion at SS came within
+20 ps of that of ``clk``. Below each clock gate the tree builder built a tree
+of its own and balanced it with the ungated registers. The registers of the
+three unit gates lie 2.2 to 5.4 ps ahead of the ungated registers at SS, and
+between 0.3 ps ahead and 3.9 ps behind them at FF. Mean insertion in ps:
 
 =========== ========== ========== ============ ============ ============
 Clock       Tree, SS   Tree, FF   Routed, SS   Routed, TT   Routed, FF
 =========== ========== ========== ============ ============ ============
-clk         379.2      208.1      370.3        263.4        202.3
-axi_clk     369.5      199.4      364.6        257.7        196.4
-tap_tck     209.8      110.8      204.7        142.7        107.8
+clk         399.8      211.7      384.5        268.7        203.3
+axi_clk     391.2      213.9      380.7        270.8        208.0
+tap_tck     188.8      97.9       185.3        128.2        95.6
 =========== ========== ========== ============ ============ ============
 
-"Tree" is R19 after clock tree synthesis, with wires estimated. "Routed" is
-the mean arrival at the port registers in the sign-off run of R19, which is the
+"Tree" is R23 after clock tree synthesis, with wires estimated. "Routed" is
+the mean arrival at the port registers in the sign-off run, which is the
 reference of the port budgets. The registers of the port paths lie within
-11.0 ps of that mean at SS.
+6.7 ps of that mean at SS (8.4 ps at FF).
 
 The SoC must balance its clock tree to this insertion, so that its registers on
 the block's links see the same edge as the block's registers, at SS and at FF.
 It must also deliver ``clk`` and ``axi_clk`` to the block's ports with their
 rising edges aligned, since the block balanced its two trees against each
-other and any skew between the ports comes out of the crossings. In the flow's
-reports of R19 the worst crossing between ``clk`` and ``axi_clk`` had +79.9 ps
-of setup slack at SS after the trees and +80.6 ps after the route, and +30.7 ps
-of hold slack at FF after the trees. With aligned ports the sign-off run of R19
-met setup (+22.5 ps) and hold (+10.0 ps) in all four modes, without reporting
-the crossings apart.
+other and any skew between the ports comes out of the crossings. The flow's
+reports give the worst crossings in each direction, in ps:
+
+================== ============== ============== ==============
+Path               Setup, SS,     Setup, SS,     Hold, FF,
+                   after tree     after route    after tree
+================== ============== ============== ==============
+``clk`` to         +65.3          +20.7          +18.1
+``axi_clk``
+``axi_clk`` to     +112.1         +90.5          +22.5
+``clk``
+================== ============== ============== ==============
+
+The +20.7 ps path runs from the column table's read data to the AXI read data
+register. On R19 the same three figures from ``clk`` to ``axi_clk`` were
++79.9, +80.6 and +30.7 ps. With aligned ports the sign-off run met setup
+(+14.9 ps) and hold (+12.9 ps) in all four modes, without reporting the
+crossings apart.
 
 Resets
 ------
@@ -188,31 +255,33 @@ on the TAP, even one never reset. The TAP sets up capture and runs the memory
 test:
 
 * ``SCAN_CFG`` (instruction 1010) acts only while ``scan_mode`` is 1. Bit 0
-  forces the clock gates on in capture, and bit 1 holds the core and AXI resets
-  released in capture. It is set before capture and held.
+  forces every clock gate on in capture (the three unit gates and the 31 macro
+  gates), and bit 1 holds the core and AXI resets released in capture. It is
+  set before capture and held.
 * ``MBIST_CTRL.start`` (instruction 1000) starts the memory test once the core
   is idle, and only while ``scan_mbist_en`` is 1. The macros are tested in two
   groups with March C-, and ``MBIST_STATUS`` (instruction 1001) gives done, pass,
   the fail flag of each macro and the first failure of a selected one. The test
   holds ``STATUS.MBIST`` for 5,128 ``clk`` cycles (``ppu_top.bist``), which the
   bench on the RTL saw as 5,118 by polling, and took 5,295 cycles from the start
-  to the result through the TAP on the routed netlist of R19
-  (``runs/r19_netsim.txt``). It overwrites every table, so software reloads
-  the tables after it. While it runs, the syndrome
-  builder, the check scanner and the processing unit are stopped by the work
-  clock gate.
+  to the result through the TAP on the routed netlist. It overwrites every
+  table, so software reloads the tables after it. While it runs, the work clock
+  gate stops the processing unit, and the syndrome builder and the check
+  scanner are stopped by gates of their own, which are closed whenever those
+  units are idle.
 
-The 24 chains of R19 hold 816 or 817 flops each (19,605 in all), with a lockup
-latch where a chain passes from ``clk`` to ``axi_clk`` flops. In shift,
-``scan_en`` opens the macro clock gates while chain data drives the macro
-enables, so the macros are read and written at random. Their contents are lost
-(software loads the tables again after a scan test), and a read and a write of
-one syndrome register file word on one edge return unknown data, which does not
-reach the chains. After a capture, the flops that can take macro read data may
-be unknown and must be masked in the patterns. ``ppu_top.chains`` marks them
-(2,141 flops on R19, from the netlist's structure). In the netlist scan run on
-R19 one capture, with ``SCAN_CFG`` at 0, left 194 of the 19,605 captured bits
-unknown.
+The 24 chains hold 816 or 817 flops each (19,605 in all, 403 of them on
+``axi_clk``). Within each slice a chain takes the flops of one clock gate after
+another, and a lockup latch sits where a chain passes from ``clk`` to
+``axi_clk`` flops (5 in all). In shift, ``scan_en`` opens the macro clock gates
+while chain data drives the macro enables, so the macros are read and written
+at random. Their contents are lost (software loads the tables again after a
+scan test), and a read and a write of one syndrome register file word on one
+edge return unknown data, which does not reach the chains. After a capture,
+the flops that can take macro read data may be unknown and must be masked in
+the patterns. ``ppu_top.chains`` marks them (2,141 flops, from the netlist's
+structure). In the netlist scan run one capture, with ``SCAN_CFG`` at 0, left
+238 of the 19,605 captured bits unknown (194 on R19).
 
 Supply
 ------
@@ -235,16 +304,19 @@ VSS    (75, 25), (175, 25), (25, 75), (125, 75), (225, 75),  7
 =============================== ======== ============ ============ =================================
 Workload                        Power    VDD drop     VSS drop     Run
 =============================== ======== ============ ============ =================================
-trial phase of work8, 625       53.53 mW 1.15%        1.11%        sign-off run of R19 (TT power)
-cycles                                   (8.03 mV)    (7.74 mV)
-memory test, group 1, drop      28.31 mW 1.86%        1.83%        memory test check of R19 (SS,
-scaled by 1.25                                                     macro clocks at the bound)
+trial phase of work8, 625       37.65 mW 0.82%        0.87%        sign-off run (TT power)
+cycles                                   (5.73 mV)    (6.09 mV)
+memory test, group 1, drop      27.78 mW 1.49%        1.59%        memory test check (SS, macro
+scaled by 1.25                                                     clocks at the bound)
+memory test, group 2, drop      22.84 mW 1.06%        1.12%        memory test check (SS, macro
+scaled by 1.25                                                     clocks at the bound)
 =============================== ======== ============ ============ =================================
 
 The peak is the trial phase of a 64-check sector that runs all 128 trials
-(Verification, section Figures). The memory test stays below it: each group
-draws at most 61.7% of the trial phase's power on the same views and layout
-(``make mbist-peak``).
+(Verification, section Figures). The memory test stays below it. On the same
+views and layout each group draws at most 84.4% of the trial phase's power
+(``make mbist-peak``), against 61.7% in release 1.0, because the trial phase
+itself now draws less.
 
 Static drops of the levels of a hierarchy add, so the IR-drop limit is shared
 between them. This level was held to 2.4% a rail at the trial-phase power (3% at
@@ -268,9 +340,14 @@ Open
 * The macro collisions in shift and the unknown bits after capture (Test
   modes above).
 * The DRC deck of the sign-off command reads 80 of the die's 400 windows of
-  10 um in a run. The release run and six more draws covered 237 of them with
-  no marker beyond the stock classes. The other 163, most of them over the
-  macros, were not checked.
+  10 um in a run, and R23's draw found no marker beyond the stock classes.
+  On the layout of release 1.0 the release run and six more draws covered 237
+  windows (250 when each window is placed by the supply straps), and the rest,
+  most of them over the macros, were not checked. The count for the layout of
+  1.1 will be given in the run record of R21 to R24 (release 1.1, clock gates
+  in the footprint of release 1.0).
+* Equivalence of the 1.1 RTL with the 1.0 RTL at the ports, which the
+  equivalence checker did not decide (Changes in release 1.1).
 * The bench case ``bank_share`` depends on the lanes' timing and may need new
   stimulus after a change there.
 * The limits of the timing models listed under Hand-off views.
