@@ -45,7 +45,7 @@ after another within each slice. For the chip this means:
   There are 5 lockup latches (6 in 1.0). The chain description again marks
   2,141 capture X sources from the 23 macros, spread differently over the
   chains.
-* Behavior at the ports is unchanged. The locked bench of 1.0 passes on
+* Behavior at the ports. The locked bench of 1.0 passes on
   the 1.1 RTL with the same figures (3,253 process cycles, a latency of 9,216
   cycles, 5,118 memory test cycles). An equivalence run of the 1.1 RTL against
   that of 1.0 did not decide. The gated builder's address registers hold where

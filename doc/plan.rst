@@ -327,8 +327,10 @@ registers, of which inferred gates could save part. In a trial of inferred
 gating (run T1) the gates deepened the tree by one level, took the repair to
 larger gates, and the global route failed its timing and hold. The ranker (2,651
 registers, idle in the trials except for its read port) could have a gate of its
-own, but the trial phase would then come within a few milliwatts of the memory
-test groups (Memory test).
+own. It drew 6.6 mW of the 37.7 mW of run R23, and the first memory test group
+already draws 84% of the gated trial phase, so such a gate could take the trial
+phase below that group. It would first need the syndrome banks tested one after
+another (Memory test).
 
 Cells. The repair sizes the gates only among ICGx1 to ICGx5 at RVT. The tree's
 buffers are BUFx4, BUFx8 and BUFx12 at RVT, and a gate of another threshold

@@ -46,8 +46,9 @@ What we chose, and why
   about 10 mW in their registers, part of which inferred gates could save, at
   the cost that T1 measured.
 * The ranker keeps its clock. It is idle in the trials but for its read port,
-  and a gate of its own would take about 6 mW more. The memory test groups
-  would then come within a few milliwatts of the trial phase (row S8).
+  and a gate of its own would take about 6 mW more. That could take the trial
+  phase below the first memory test group, which draws 84% of it with the two
+  gates (row S8).
 * The footprint of 1.0 is fixed (``flow/footprint.txt``, from the final DEF of
   ``ba6219c``), so the core no longer shrinks with the cells.
 
