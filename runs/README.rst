@@ -33,6 +33,7 @@ R20   0141566      sign-off  102,236          +22.5 so  0          +10.0 so  0  
 R21   3950d4c*     finish    105,704          +22.8     0          +10.5     0          0      36,562 core
 R22   3950d4c      finish    100,129          +9.4      0          +12.9     0          0      36,562 core
 R23   3950d4c      sign-off  100,129          +14.9 so  0          +12.9 so  0          0      36,562 core
+R24   3950d4c      sign-off  100,129          +14.9 so  0          +12.9 so  0          0      36,562 core
 ===== ============ ========= ================ ========= ========== ========= ========== ====== ============
 
 Records: ``r01_lanes.rst``, ``r02_first_place.rst``, ``r03_place_repair.rst``,
@@ -78,9 +79,11 @@ on ``e9cf5ed`` before its memory test change (``*``).
 ``c9338d8*`` is that commit with an earlier state of ``rtl/ppu_walk_lane.sv``,
 as R04 says.
 
-R21 to R23 (``r21_clock_gating.rst``) are release 1.1: clock gates on the
+R21 to R24 (``r21_clock_gating.rst``) are release 1.1: clock gates on the
 syndrome builder and the check scanner, in the footprint of release 1.0. R21
 ran ``48599eb`` with the RTL of ``be1bce1`` (``3950d4c*``, without the third
 gate assertion, which changes no cell), R22 chains the flops gate by gate
 (``74542b5``), and R23 is ``make signoff SIGNOFF_FLAGS=--record`` of a clean
-``453c392``, with 37.65 mW in the trial window (``r23_signoff.txt``).
+``453c392``, with 37.65 mW in the trial window (``r23_signoff.txt``). R24 is
+the plain ``make signoff`` of a clean ``0faeb34``, release 1.1, with the record
+check and the same DEF and figures (``r24_signoff.txt``).

@@ -180,6 +180,24 @@ netlist probe of the gated clocks was made: the sign-off power check simulates
 the workload on the final netlist and takes the activity of every pin, clock
 pins included, so a stopped clock counts as stopped.
 
+R24: the run of release 1.1
+----------------------------
+
+R23 ran with ``--record``, so it wrote ``runs/signoff.csv`` instead of
+comparing with it. We committed its figures (``0faeb34``) and ran a plain
+``make signoff`` of a clean checkout of that commit. It took about 70 minutes,
+rebuilt R23's DEF byte for byte, ended with exit 0, and gave (excerpt in
+``r24_signoff.txt``)::
+
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS ppu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check passed with R23's figures, the footprint check among them,
+and ``make power-breakdown`` in the same target gave the same 37.653 mW split.
+``0faeb34`` is release 1.1. Its design files are those of ``453c392``, and
+``.ci/run`` passed on a clean checkout of it with an empty ``HOME`` in 1,020 s.
+
 What the 1.1 RTL keeps of 1.0
 -----------------------------
 
