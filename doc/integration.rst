@@ -6,8 +6,9 @@ macros, timed at 1.4 GHz at SS (0.63 V, 100 C). The views and figures below are
 those of run R23 unless a row names another run. R23 is the run of the 1.1
 design, a ``make signoff SIGNOFF_FLAGS=--record`` of a clean checkout of
 ``453c392`` (100,129 placed cells), and it is signed off (``SIGNOFF PASS``,
-every own check passing). Release 1.1 will be the commit whose clean ``make
-signoff``, the release run R24, repeats R23. Release 1.0 is ``ba6219c``, with
+every own check passing). Release 1.1 is ``0faeb34``, whose clean ``make
+signoff``, the release run R24, repeated R23 with the same layout and figures
+and passed the record check. Release 1.0 is ``ba6219c``, with
 runs R19 and R20 on the same layout and figures. Signal pins sit on the die
 edges that Interface gives each port, on M4 at the west and east and on M5 at
 the north and south. M8 and M9 hold the supply mesh and no signals, and the
@@ -342,10 +343,10 @@ Open
 * The DRC deck of the sign-off command reads 80 of the die's 400 windows of
   10 um in a run, and R23's draw found no marker beyond the stock classes.
   On the layout of release 1.0 the release run and six more draws covered 237
-  windows (250 when each window is placed by the supply straps), and the rest,
-  most of them over the macros, were not checked. The count for the layout of
-  1.1 will be given in the run record of R21 to R24 (release 1.1, clock gates
-  in the footprint of release 1.0).
+  windows (250 when each window is placed by the supply straps). On the layout
+  of 1.1, R23's draw and eleven more read 282 windows with no marker beyond
+  the stock classes, until three draws in a row added fewer than five. The
+  other 118, most of them over the macros, were not checked.
 * Equivalence of the 1.1 RTL with the 1.0 RTL at the ports, which the
   equivalence checker did not decide (Changes in release 1.1).
 * The bench case ``bank_share`` depends on the lanes' timing and may need new

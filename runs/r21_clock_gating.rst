@@ -244,9 +244,39 @@ file. Counted that way, the seven draws of release 1.0 covered 250 windows (the
 record of R19 gave 237, from the windows' outer edges, which a macro beside a
 window shifts).
 
+On the layout of release 1.1 (R22, the same DEF as R23 and R24) we ran
+``signoff run signoff/ppu.toml --only drc --seed N -j 2 --out
+build/signoff/drc_seedN`` for N from 2 up, two to three at a time beside the
+other runs (1,083 to 1,691 s each), until three successive draws added fewer
+than five windows. Every draw passed with no marker beyond the stock classes.
+
+===================== ======= === =======
+Draw                  Windows New Covered
+===================== ======= === =======
+R23 (and R24), seed 1 80      80  80
+seed 2                80      58  138
+seed 3                80      43  181
+seed 4                80      27  208
+seed 5                80      16  224
+seed 6                80      20  244
+seed 7                80      11  255
+seed 8                80      8   263
+seed 9                80      10  273
+seed 10               80      2   275
+seed 11               80      4   279
+seed 12               80      3   282
+===================== ======= === =======
+
+The draws covered 282 of the 400 windows. The 118 that no draw read were not
+checked. Most lie over the reliability banks (rows 0 to 4 and 12 to 15 of the
+grid, in the columns of the banks), the others over the syndrome banks and the
+flip log, and along the east edge (column 24). A window over a macro holds few
+wires, which the draw seems to weigh low.
+
 Not done, or not decided
 ------------------------
 
 * Equivalence of the 1.1 RTL with the 1.0 RTL at the ports (above).
 * No netlist probe of gated clocks; the sign-off figure stands alone.
 * The ranker gate and inferred gates were not tried on a layout.
+* 118 of the 400 DRC windows of the 1.1 layout were read by no draw.
