@@ -289,3 +289,12 @@ Notes
     case has one.
 
   The current figures are in the CI's function run.
+* A clock gate that stays open changes no output, so no run of this bench can
+  see one. Three assertions in ``ppu_core`` hold the rules of the syndrome
+  builder's and the check scanner's gates (each stopped during the other's
+  phase, both stopped during the memory test). With the builder's enable held
+  open, the ``workload`` and ``mbist`` runs stop on them, and with the
+  scanner's held open, the ``workload`` run does. A gate that closes too early
+  shows at the outputs, but a term of the builder's quiet condition that is
+  never true in these runs (a column fetch still pending when the load ends)
+  is not reached.
