@@ -295,6 +295,6 @@ Notes
   phase, both stopped during the memory test). With the builder's enable held
   open, the ``workload`` and ``mbist`` runs stop on them, and with the
   scanner's held open, the ``workload`` run does. A gate that closes too early
-  shows at the outputs, but a term of the builder's quiet condition that is
-  never true in these runs (a column fetch still pending when the load ends)
-  is not reached.
+  shows at the outputs when the unit had work left. Whether any run ends a load
+  with a column fetch still pending, the case that only the fetch terms of the
+  builder's quiet condition cover, was not measured.
