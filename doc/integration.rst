@@ -344,9 +344,10 @@ Open
   10 um in a run, and R23's draw found no marker beyond the stock classes.
   On the layout of release 1.0 the release run and six more draws covered 237
   windows (250 when each window is placed by the supply straps). On the layout
-  of 1.1, R23's draw and eleven more read 282 windows with no marker beyond
-  the stock classes, until three draws in a row added fewer than five. The
-  other 118, most of them over the macros, were not checked.
+  of 1.1, R23's draw and thirteen more (seeds 2 to 14) read 289 windows with
+  no marker beyond the stock classes. Seeds 10 to 12 were three draws in a row
+  that added fewer than five. The other 111, most of them over the macros,
+  were not checked.
 * Equivalence of the 1.1 RTL with the 1.0 RTL at the ports, which the
   equivalence checker did not decide (Changes in release 1.1).
 * The bench case ``bank_share`` depends on the lanes' timing and may need new

@@ -265,13 +265,37 @@ seed 9                80      10  273
 seed 10               80      2   275
 seed 11               80      4   279
 seed 12               80      3   282
+seed 13               80      3   285
+seed 14               80      4   289
 ===================== ======= === =======
 
-The draws covered 282 of the 400 windows. The 118 that no draw read were not
-checked. Most lie over the reliability banks (rows 0 to 4 and 12 to 15 of the
+Seeds 10 to 12 met the rule. Seeds 13 and 14 had already started and added 3
+and 4 more. The draws covered 289 of the 400 windows. The 111 that no draw
+read were not checked. Most lie over the reliability banks (rows 0 to 4 and 12 to 15 of the
 grid, in the columns of the banks), the others over the syndrome banks and the
 flip log, and along the east edge (column 24). A window over a macro holds few
-wires, which the draw seems to weigh low.
+wires, which the draw seems to weigh low. The windows that no draw read, by
+``scripts/drc_windows.py`` (columns of 9.76 um from the west, rows of 9.59 um
+from the south)::
+
+   unchecked, by row from the south (column numbers from the west):
+     row  0: 7 8 11 12 13 14 17 18 19 20 23 24
+     row  1: 3 7 8 11 12 14 17 19 20 23 24
+     row  2: 7 8 12 13 14 17 18 19 20 23 24
+     row  3: 7 8 11 12 13 17 18 19 20 23 24
+     row  4: 7 8 11 23 24
+     row  5: -
+     row  6: 24
+     row  7: 14 15 16 20 21 23 24
+     row  8: 15 18 21 23 24
+     row  9: 22 24
+     row 10: -
+     row 11: 5 20 24
+     row 12: 7 8 11 12 13 17 18 20 23 24
+     row 13: 7 8 12 13 14 17 18 19 20 23 24
+     row 14: 7 8 11 12 13 14 16 17 18 19 20 23 24
+     row 15: 7 8 11 13 14 18 19 20 24
+
 
 Not done, or not decided
 ------------------------
@@ -279,4 +303,4 @@ Not done, or not decided
 * Equivalence of the 1.1 RTL with the 1.0 RTL at the ports (above).
 * No netlist probe of gated clocks; the sign-off figure stands alone.
 * The ranker gate and inferred gates were not tried on a layout.
-* 118 of the 400 DRC windows of the 1.1 layout were read by no draw.
+* 111 of the 400 DRC windows of the 1.1 layout were read by no draw.
