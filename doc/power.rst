@@ -106,8 +106,8 @@ clock tree (6.67 against 6.11 mW). Of the 37.65 mW of 1.1 the
 processing unit draws 62%, the memory wrappers 9.04 mW (2.97 mW of it macro
 leakage), and the clock tree with the register clock pins still 84%. The ranker
 is idle in the trials but for its read port and draws 6.64 mW. It keeps its
-clock, because with a gate of its own the trial phase would come within a few
-milliwatts of the memory test groups (specification, section Clock gates).
+clock, because with a gate of its own the trial phase could fall below the first
+memory test group (specification, section Clock gates).
 
 Memory test IR drop
 -------------------
