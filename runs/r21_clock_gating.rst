@@ -213,8 +213,8 @@ What the 1.1 RTL keeps of 1.0
   pins in every frame, enabled or not, so it did not decide equivalence at the
   ports of ``ppu_top``. No other proof of it was made.
 * The mutant draw of 1.1 caught 26 of 30 and 16 of 20, with the same survivors
-  as 1.0. The proofs that survivors 3 and 10 equal the RTL at the ports
-  (``make mutant-equiv``) were made on the RTL of 1.0 and were not repeated. An earlier draw of the gated RTL put a mutant on the builder gate's
+  as 1.0. ``make mutant-equiv`` on the 1.1 RTL proved survivors 3 and 10 equal
+  to it at the ports again (379 s, ``tools/logs/mutant_equiv.txt``). An earlier draw of the gated RTL put a mutant on the builder gate's
   enable (``load_open`` stuck at 1), which left the gate open and passed the
   bench. With the assertions of the gate rules, the same change stops the
   ``workload`` run ("syndrome builder clock open during the check scan") and
