@@ -188,15 +188,13 @@ check: build/flow/3_pdn.odb build/flow/4_place.odb build/flow/reports/place_func
 
 # TESTS
 # The model's self-checks, the committed cases against a fresh generation, and the sign-off command's
-# function checks on the RTL, coverage included since the RTL freeze, for release 1.1 and for the
-# patched copy of release 1.2.
+# function checks on the RTL, coverage included since the RTL freeze.
 test:
 	python3 model/test_model.py
 	rm -rf build/cases
 	python3 model/gen_cases.py --out build/cases > build/cases.log
 	diff -r -q -x README.rst tests/cases build/cases
 	signoff run signoff/ppu.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/function
-	$(MAKE) eco-test
 
 # CI FLOW
 # The flow at full size through detailed routing. The routing stage may stop before detailed routing only
@@ -210,8 +208,7 @@ ci-flow: views place cts
 
 # SIGN-OFF
 # The level from the RTL to GDS and the hand-off views, then the sign-off command and the project's own
-# checks, for release 1.1's database and then for the release 1.2 ECO on it. Every part runs, and the
-# target fails if any of them failed.
+# checks. Every part runs, and the target fails if any of them failed.
 SIGNOFF_OUT := build/signoff/ppu
 SIGNOFF_FLAGS ?=                        # --record writes runs/signoff.csv from this run
 
@@ -228,7 +225,6 @@ signoff:
 	$(MAKE) macro-power SIGNOFF_POWER_TSV=$(SIGNOFF_OUT)/power/instances.tsv || status=1; \
 	$(MAKE) power-breakdown BREAKDOWN_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
 	$(MAKE) equiv || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 clean:

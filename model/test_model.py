@@ -12,6 +12,10 @@ import gen_cases  # noqa: E402
 import ppu_model as model  # noqa: E402
 
 CASES = os.path.join(model.REPO, "tests", "cases")
+
+# The patched copy of an ECO has no cases of its own, and runs from the project's root as the bench does.
+if not os.path.isdir(CASES):
+    CASES = os.path.join("tests", "cases")
 NAMES = [name for name, _ in gen_cases.CASES]
 
 
@@ -165,6 +169,30 @@ def test_cases_match_model():
         _, _, result = run_case(code, name)
         assert model.read_hex(exp_path) == result.expected_words(), name
         assert model.read_hex(out_path) == model.output_words(result.out), name
+
+
+def test_bypass_passes_through():
+    code = stored_code()
+    for name in ("clean", "single", "pair", "unfixable", "exact64", "over64"):
+        hard, rel, normal = run_case(code, name)
+        result = model.process(code, hard, rel, model.read_lanes(), bypass=True)
+        assert np.array_equal(result.out, hard), name
+        assert result.initial_u == normal.initial_u and result.trials == 0 and not result.log, name
+        assert result.fixed == (normal.initial_u == 0), name
+        assert result.expected_words() == [int(normal.initial_u == 0), normal.last_unsat, 0], name
+
+    # the stored outputs of a clean sector and of one over 64 are its input already
+    for name in ("clean", "over64"):
+        hard, rel, normal = run_case(code, name)
+        bypassed = model.process(code, hard, rel, model.read_lanes(), bypass=True)
+        assert model.output_words(bypassed.out) == model.read_hex(case_files(name)[1]), name
+        assert bypassed.expected_words() == normal.expected_words(), name
+
+    # the received sector is not changed
+    hard, rel, _ = run_case(code, "single")
+    kept = hard.copy()
+    model.process(code, hard, rel, model.read_lanes(), bypass=True)
+    assert np.array_equal(hard, kept)
 
 
 def test_case_properties():

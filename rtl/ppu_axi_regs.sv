@@ -1,4 +1,4 @@
-// AXI4-Lite slave with the status, statistics and table access registers.
+// AXI4-Lite slave with the status, statistics, control and table access registers.
 module ppu_axi_regs import ppu_pkg::*; (
   input  logic        axi_clk,
   input  logic        reset,
@@ -44,7 +44,9 @@ module ppu_axi_regs import ppu_pkg::*; (
   input  logic [11:0] stat_trials,
   input  logic [15:0] stat_trial_start,
   input  logic [15:0] stat_trial_end,
-  input  logic        stat_drop
+  input  logic        stat_drop,
+
+  output logic        ctrl_bypass
 );
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -56,6 +58,7 @@ module ppu_axi_regs import ppu_pkg::*; (
   typedef enum logic [2:0] {
     TARGET_NONE,
     TARGET_REGISTER,
+    TARGET_CONTROL,
     TARGET_COLUMN_LOW,
     TARGET_COLUMN_HIGH,
     TARGET_ROW
@@ -68,6 +71,8 @@ module ppu_axi_regs import ppu_pkg::*; (
       decode = address[2] ? TARGET_COLUMN_HIGH : TARGET_COLUMN_LOW;
     end else if (address[11:5] == 7'b0 && address[4:2] != 3'b111) begin
       decode = TARGET_REGISTER;
+    end else if (address[11:5] == 7'b0) begin
+      decode = TARGET_CONTROL;
     end else begin
       decode = TARGET_NONE;
     end
@@ -191,7 +196,11 @@ module ppu_axi_regs import ppu_pkg::*; (
           end
         end
         WRITE_DECODE: begin
-          if (!write_strobe_full || write_target == TARGET_NONE || write_target == TARGET_REGISTER) begin
+          if (write_strobe_full && write_target == TARGET_CONTROL) begin
+            axi_bvalid <= 1'b1;
+            axi_bresp <= OKAY;
+            write_state <= WRITE_RESPOND;
+          end else if (!write_strobe_full || write_target == TARGET_NONE || write_target == TARGET_REGISTER) begin
             axi_bvalid <= 1'b1;
             axi_bresp <= SLVERR;
             write_state <= WRITE_RESPOND;
@@ -217,6 +226,17 @@ module ppu_axi_regs import ppu_pkg::*; (
           end
         end
       endcase
+    end
+  end
+
+  // CONTROL
+  // CTRL is always accepted, whatever the table access rules say, and takes the written bit on the edge
+  // that raises axi_bvalid.
+  always_ff @(posedge axi_clk) begin
+    if (reset) begin
+      ctrl_bypass <= 1'b0;
+    end else if (write_state == WRITE_DECODE && write_strobe_full && write_target == TARGET_CONTROL) begin
+      ctrl_bypass <= write_data[0];
     end
   end
 
@@ -284,6 +304,11 @@ module ppu_axi_regs import ppu_pkg::*; (
             axi_rvalid <= 1'b1;
             axi_rresp <= OKAY;
             axi_rdata <= register_data;
+            read_state <= READ_RESPOND;
+          end else if (read_target == TARGET_CONTROL) begin
+            axi_rvalid <= 1'b1;
+            axi_rresp <= OKAY;
+            axi_rdata <= {31'b0, ctrl_bypass};
             read_state <= READ_RESPOND;
           end else if (read_target == TARGET_NONE) begin
             axi_rvalid <= 1'b1;

@@ -62,6 +62,7 @@ module ppu_core import ppu_pkg::*; (
 
   output logic                         core_idle,
   input  logic                         mbist_active,
+  input  logic                         ctrl_bypass,
   input  logic                         gate_test,
   output logic                         busy
 );
@@ -382,6 +383,7 @@ module ppu_core import ppu_pkg::*; (
     .stat_drop        (stat_drop),
     .core_idle        (core_idle),
     .mbist_active     (mbist_active),
+    .ctrl_bypass      (ctrl_bypass),
     .busy             (busy)
   );
 

@@ -108,6 +108,7 @@ module ppu_sector_ctrl import ppu_pkg::*; (
 
   output logic                         core_idle,
   input  logic                         mbist_active,
+  input  logic                         ctrl_bypass,
   output logic                         busy
 );
 
@@ -177,6 +178,17 @@ module ppu_sector_ctrl import ppu_pkg::*; (
     end
   end
 
+  // BYPASS
+  // The bit follows CTRL.BYPASS while no sector is active, so a sector keeps the value that CTRL held in
+  // its cycle 0. A write that updates CTRL on the edge that accepts the sector is left to the next one.
+  logic sector_bypass;
+
+  always_ff @(posedge clk) begin
+    if (!sector_active) begin
+      sector_bypass <= ctrl_bypass;
+    end
+  end
+
   // CYCLES AFTER THE LAST BEAT
   logic [15:0] since_last;
 
@@ -221,7 +233,7 @@ module ppu_sector_ctrl import ppu_pkg::*; (
           scan_begun <= 1'b1;
         end
         if (scan_done) begin
-          if (scan_unsat == 13'd0 || scan_unsat > 13'(MAX_UNSAT)) begin
+          if (scan_unsat == 13'd0 || scan_unsat > 13'(MAX_UNSAT) || sector_bypass) begin
             result_ready <= 1'b1;
           end else begin
             proc_start <= 1'b1;

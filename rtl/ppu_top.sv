@@ -141,6 +141,7 @@ module ppu_top import ppu_pkg::*; (
   logic        core_idle;
   logic        core_busy;
   logic        mbist_active;
+  logic        ctrl_bypass;
 
   // MEMORY TEST SIGNALS
   logic [MACROS-1:0]      macro_start;
@@ -208,6 +209,7 @@ module ppu_top import ppu_pkg::*; (
     .stat_drop        (stat_drop),
     .core_idle        (core_idle),
     .mbist_active     (mbist_active),
+    .ctrl_bypass      (ctrl_bypass),
     .gate_test        (gate_test),
     .busy             (core_busy)
   );
@@ -438,7 +440,8 @@ module ppu_top import ppu_pkg::*; (
     .stat_trials      (stat_trials),
     .stat_trial_start (stat_trial_start),
     .stat_trial_end   (stat_trial_end),
-    .stat_drop        (stat_drop)
+    .stat_drop        (stat_drop),
+    .ctrl_bypass      (ctrl_bypass)
   );
 
   // TEST ACCESS PORT
