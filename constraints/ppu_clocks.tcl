@@ -1,3 +1,31 @@
+# SPEED GRADES
+# One layout is signed off at two grades. The grade comes from PPU_GRADE, and the layout is built for the
+# faster one. At 1.6 GHz the port budgets are those of 1.4 GHz scaled with the period.
+if {[info exists ::env(PPU_GRADE)]} {
+    set ppu_grade $::env(PPU_GRADE)
+} else {
+    set ppu_grade 1g6
+}
+switch -- $ppu_grade {
+    1g4 {
+        set grade_core_period 714.28
+        set west_grade_budget 290.0
+        set east_grade_budget 360.0
+        set axi_grade_budget 640.0
+        set crossing_bound 700.0
+    }
+    1g6 {
+        set grade_core_period 625.0
+        set west_grade_budget 254.0
+        set east_grade_budget 315.0
+        set axi_grade_budget 560.0
+        set crossing_bound 610.0
+    }
+    default {
+        error "PPU_GRADE must be 1g4 or 1g6, not $ppu_grade"
+    }
+}
+
 # CLOCKS
 # clk and axi_clk share one origin in the SoC (axi_clk is clk divided by two), so they stay synchronous.
 # The axi_clk period is exactly twice that of clk, because the timer finds no common period for
@@ -6,8 +34,8 @@ if {$ppu_mode eq "shift"} {
     set core_period 5000.0
     set axi_period 5000.0
 } else {
-    set core_period 714.28
-    set axi_period 1428.56
+    set core_period $grade_core_period
+    set axi_period [expr {2.0 * $grade_core_period}]
 }
 set tap_period 20000.0
 

@@ -18,9 +18,9 @@ if {$ppu_mode eq "shift"} {
     set east_budget [expr {0.4 * $core_period}]
     set axi_budget [expr {0.4 * $axi_period}]
 } else {
-    set west_budget 290.0
-    set east_budget 360.0
-    set axi_budget 640.0
+    set west_budget $west_grade_budget
+    set east_budget $east_grade_budget
+    set axi_budget $axi_grade_budget
 }
 set tap_budget 8000.0
 

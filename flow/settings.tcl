@@ -59,6 +59,10 @@ set hold_margin 10.0                ;# ps, at FF
 
 # ROUTE
 set route_setup_limit 36.0          ;# ps, worst setup miss that still goes on to detailed routing
+# A measuring run may route a layout that misses by more, with ROUTE_SETUP_LIMIT in the environment.
+if {[info exists ::env(ROUTE_SETUP_LIMIT)]} {
+    set route_setup_limit $::env(ROUTE_SETUP_LIMIT)
+}
 set route_time_limit 5400           ;# s
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# every threshold voltage, since rows take the implant of their cells
 

@@ -7,6 +7,7 @@ CHAINS ?= build/flow/chains.txt
 NETSIM_DIR ?= build/netsim
 NETSIM_TIMEOUT ?= 1800                  # seconds a run
 NETSIM_BIST_ARGS ?=                     # plusargs, such as a fault in the reliability bank models
+NETSIM_PERIOD ?= 0.7143                 # ns, the core clock of the four-state reset and the memory test
 
 NETSIM_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 NETSIM_MODELS := $(shell cat rtl/models.f)
@@ -55,11 +56,11 @@ netsim-scan: $(NETSIM_DIR)/cells.v $(NETSIM_DIR)/chains.expect
 	@sed -n '/^chain  length/,/^captured bits/p' $(NETSIM_DIR)/scan.log
 
 netsim-reset: $(NETSIM_DIR)/cells.v
-	$(call netsim_run,reset_x_tb,reset_core,+reset=core,RESET PASS)
+	$(call netsim_run,reset_x_tb,reset_core,+reset=core +period_ns=$(NETSIM_PERIOD),RESET PASS)
 	@sed -n '/^output/,/^RESET/p' $(NETSIM_DIR)/reset_core.log
-	$(call netsim_run,reset_x_tb,reset_all,+reset=all,RESET PASS)
+	$(call netsim_run,reset_x_tb,reset_all,+reset=all +period_ns=$(NETSIM_PERIOD),RESET PASS)
 	@sed -n '/^output/,/^RESET/p' $(NETSIM_DIR)/reset_all.log
 
 netsim-bist: $(NETSIM_DIR)/cells.v
-	$(call netsim_run,bist_net_tb,bist,$(NETSIM_BIST_ARGS),BIST PASS)
+	$(call netsim_run,bist_net_tb,bist,+period_ns=$(NETSIM_PERIOD) $(NETSIM_BIST_ARGS),BIST PASS)
 	@grep -E '^(FIGURE|MBIST_STATUS)' $(NETSIM_DIR)/bist.log

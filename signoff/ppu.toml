@@ -15,18 +15,22 @@ gds = "$layout.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/ppu_func.sdc"]
+vars = { PPU_GRADE = "1g4" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ppu_shift.sdc"]
+vars = { PPU_GRADE = "1g4" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/ppu_capture.sdc"]
+vars = { PPU_GRADE = "1g4" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/ppu_mbist.sdc"]
+vars = { PPU_GRADE = "1g4" }
 
 # GOALS
 # Release 1.1: the trial window's power at TT at least 20% below release 1.0's 53.53 mW (run R19).
