@@ -6,7 +6,7 @@ channel. It takes a sector that the decoder failed on, finds the checks that
 are still unsatisfied, scores the bits around them, and tries flipping the best
 candidates, singly and in pairs. It sends the sector on, corrected or not,
 exactly one sector time after it arrived. The block is one flat level in ASAP7
-at 1.4 GHz (SS, 0.63 V, 100 C) with 23 SRAM macros. Ports and registers are in
+at 1.6 GHz and 1.4 GHz (SS, 0.63 V, 100 C) with 23 SRAM macros. Ports and registers are in
 the interface note (Actinolite-PPU interface).
 
 The code
@@ -272,17 +272,18 @@ Clocks and resets
 ``clk`` runs the core and the memory test. ``axi_clk`` is ``clk`` divided by two
 in the SoC, with its rising edges on every other ``clk`` rising edge at the
 block boundary. Both are plain clocks on their ports with one origin, so the
-timer checks paths between them as synchronous with 714 ps from a ``clk`` edge
-to the next ``axi_clk`` edge. A signal from ``clk`` to ``axi_clk`` that must be
+timer checks paths between them as synchronous with one ``clk`` period from a
+``clk`` edge to the next ``axi_clk`` edge. A signal from ``clk`` to ``axi_clk`` that must be
 seen once is held for 2 ``clk`` cycles.
 
 The two clock trees are built apart. After the trees are built, the flow delays
 the root of ``axi_clk`` until its mean insertion at SS is within 20 ps of that of
-``clk``, so that the crossings keep their 714 ps.
+``clk``, so that the crossings keep their ``clk`` period.
 
 ``tap_tck`` is asynchronous. Every crossing to or from it goes through
 ``ppu_sync`` or is held data qualified by a synchronized flag. In every mode
-these paths are bounded by ``set_max_delay`` of 700 ps with hold not checked.
+these paths are bounded by ``set_max_delay`` of 700 ps at 1.4 GHz and 610 ps at
+1.6 GHz, with hold not checked.
 
 Each reset port drives a ``ppu_reset_sync`` in its domain: two flops with an
 asynchronous set, then two retiming flops without one. Logic behind it uses the
@@ -463,10 +464,10 @@ Modes
 ======== ========================================================= ==============
 Mode     Use                                                       Clocks
 ======== ========================================================= ==============
-func     sector processing                                         ``clk`` 1.4 GHz
+func     sector processing                                         ``clk`` at grade
 shift    scan load and unload                                      200 MHz
-capture  at-speed scan capture                                     ``clk`` 1.4 GHz
-mbist    memory test                                               ``clk`` 1.4 GHz
+capture  at-speed scan capture                                     ``clk`` at grade
+mbist    memory test                                               ``clk`` at grade
 ======== ========================================================= ==============
 
 Floorplan
@@ -542,57 +543,112 @@ is 2.4% at the trial-phase power itself since static drop scales with current.
 The bumps sit directly over the block, so the block takes the whole budget. The
 drop in ``mbist`` mode is held to the same figure.
 
-Release 1.2 ECO
----------------
+Speed grades
+------------
 
-Release 1.2 adds ``CTRL.BYPASS`` as an ECO on the routed database of release 1.1,
-which has no spare cells, so the change adds cells in the fill and cannot be
-metal-only. Every changed register keeps the cone that 1.1 built for its D pin,
-and one new gate between that cone and the pin adds the new term. This works
-because each change only adds a term to a next-state function: the write and
-read responses to 0x01C turn from SLVERR to OKAY, ``axi_rdata[0]`` returns
-``BYPASS`` on that read, and the sector's copy stops ``proc_start`` and
-``proc_select`` and sets ``result_ready`` at the scan's end. The register outputs
-are inverted (SDFH has only QN), so the decodes AND the inverted zeros and NOR
-the inverted ones. ``sector_active``, the scan's done and ``proc_select`` start
-paths within 10 ps of the period, so the new gates read them from their buffer
-trees and leave the flops' own output pins as they were.
+Release 2.0 runs the same function at two grades on one layout. The next drive
+generation reads the head at 6.4 Gb/s, which at four bits a cycle is a core
+clock of 1.6 GHz. The layout is built and repaired for 1.6 GHz, and the same
+layout is signed off at 1.4 GHz as well. The TAP clock and the scan shift rate
+are the same at both grades.
 
-The estimate, written before the ECO ran:
+========================================= ============ ============
+Item                                      1.4 GHz      1.6 GHz
+========================================= ============ ============
+Head rate                                 5.6 Gb/s     6.4 Gb/s
+``clk`` period                            714.28 ps    625.0 ps
+``axi_clk`` period                        1,428.56 ps  1,250.0 ps
+Setup uncertainty ``clk``, ``axi_clk``    21.43, 42.86 18.75, 37.5
+Hold uncertainty                          8 ps         8 ps
+West input delay (``sin_``)               290 ps       254 ps
+East output delay (``sout_``)             360 ps       315 ps
+AXI4-Lite input and output delay          640 ps       560 ps
+TAP input and output delay                8 ns         8 ns
+Bound on ``tap_tck`` crossings and resets 700 ps       610 ps
+Sector time (9,216 cycles)                6.58 us      5.76 us
+Trial-window power at TT, goal            42.8 mW      48.9 mW
+========================================= ============ ============
 
-================================= ===== ==================================================
-Cells                             Count Use
-================================= ===== ==================================================
-SDFHx1                            2     ``CTRL.BYPASS`` (``axi_clk``), the sector's copy (``clk``)
-AND4x1, NOR3x1, NOR2x1, INVx1     12    write and read decode of 0x01C in their decode states
-AOI22x1, AND2x2                   2     ``CTRL`` next state with the AXI reset
-AND2x2, AO21x1, NOR2x1            4     ``axi_bresp[1]``, ``axi_rresp[1]``, ``axi_rdata[0]``
-INVx1, AOI22x1                    2     the copy's next state
-AND2x2, NOR3x1, AO21x1, OA31x2    4     ``proc_start``, ``result_ready``, ``proc_select``
-BUFx2                             2     taps beside ``sector_active`` and the scan's done,
-                                        which lie 60 to 100 um from the gates they feed
-repair buffers                    4     slew on the long tap nets, hold on the scan links
-total                             32
-================================= ===== ==================================================
+The 1.6 GHz port budgets are those of 1.4 GHz scaled with the period. The power
+goal of 1.6 GHz is release 1.1's 42.8 mW at the same energy a cycle. The
+constraints of every mode take the grade from ``PPU_GRADE`` (``1g4`` or
+``1g6``). The flow builds with ``1g6``.
 
-Nets touched: the six D nets that gain a gate, the inputs that the decodes and
-gates read (ten address bits and two state bits on each channel, the strobe and
-data bit 0, both resets, ``sector_active``, the scan's done and ``proc_select``),
-two clock leaves and two scan enables, and two chain links, about 80 nets of 1.1
-and 35 new ones. Paths that the new logic joins:
+What stays fixed in cycles at both grades:
 
-* ``axi_clk``: ``write_address``, ``write_state``, ``write_strobe_full`` and
-  ``write_data[0]`` to ``CTRL`` and ``axi_bresp[1]``; ``read_address``,
-  ``read_state`` and ``CTRL`` to ``axi_rresp[1]`` and ``axi_rdata[0]``. All lie
-  within 15 um in the slave and have most of the 1,428 ps period.
-* ``axi_clk`` to ``clk``: ``CTRL`` to the copy, a plain 714 ps path of about
-  20 um.
-* ``clk``: ``sector_active``, the scan's done, the copy and the core reset to
-  ``proc_start``, ``proc_select`` and ``result_ready``, each one gate longer than
-  in 1.1.
-* Shift: two new chain links. The copy goes into a chain of ``clk`` flops and
-  ``CTRL`` into the ``axi_clk`` part of a chain, so no chain crosses clocks
-  anew.
+* The first output beat leaves exactly 9,216 cycles after the first input beat.
+* Processing takes at most 5,500 cycles after the last beat for 64 unsatisfied
+  checks with the trials that the lanes allow.
+* A commit's toggles reach the next trial's syndrome read within 5 cycles.
+* The memory test passes in under 6,000 core cycles. The TAP clock stays at
+  50 MHz, so the status polls take more core cycles at 1.6 GHz.
 
-The ECO's own sign-off configuration holds ``cells_added`` to twice the
-estimate.
+Starting point at 1.6 GHz
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The folded 1.2 RTL was synthesized, placed, clocked and routed for 1.6 GHz
+with scan, clock gates, OCV and uncertainty in (run M0, recorded in runs/).
+Placement reported -13.2 ps, the tree -115.7 ps, the global route -108.9 ps and
+the routed layout -61.1 ps at sign-off, with 185 failing endpoints at SS in
+``func``, ``capture`` and ``mbist``. Hold passed at +9.7 ps. The crossings
+between ``clk`` and ``axi_clk`` passed with +62.6 ps from ``clk`` to ``axi_clk``
+and +52.5 ps back, because the 1.6 GHz repair worked on them too. Mean ``clk``
+insertion at SS was 417.8 ps against 384.5 ps in release 1.2.
+
+Nearly every failing path is logic depth: 13 to 19 stages and 570 to 610 ps of
+cell delay, with 10 to 30 ps of wire. About 26 ps more of each goes to the 5%
+derates on the two branches of the tree below their common point. The classes
+and their fixes:
+
+============================== ====== ===== ============================================ ==========================================
+Class                          Slack  Ends  Cause                                        Fix
+============================== ====== ===== ============================================ ==========================================
+Build clock gate enable        -61.1  1     the gate is 273 ps earlier in the tree than  enable from one register, the gate may
+                                            the builder registers whose idle logic       stay open one cycle longer
+                                            drives its enable
+Lane syndrome request head     -42.2  43    priority pick over the slots, check mux and  compute the next request a cycle ahead,
+                                            a load that waits for this cycle's grant     load from registered state
+Crossbar syndrome arbitration  -34.3  22    the commit's write word compared against     arbitration from registered requests
+                                            every request, priority and word merge
+Commit broadcast to lanes      -24.8  61    toggled checks compared against every check  decode the broadcast once, compare in
+                                            in flight in each lane                       the next cycle within the 5-cycle loop
+Crossbar reliability requests  -27.8  18    bank select and priority into the bank       arbitration from registered requests
+                                            address registers
+Check scan count               -26.3  15    adder tree of the unsatisfied count and the  one more register stage in each
+                                            row queue head                               
+Lane score                     -19.7  7     score and quotient in one stage              split the stage
+Scan clock gate enable         -7.4   1     as the build gate                            as the build gate
+Processing unit and trial      -12.6  12    load index, slot busy, dispatch, ranker      local pipelining where cheap, else
+control                                                                                  repair
+============================== ====== ===== ============================================ ==========================================
+
+Every RTL change keeps what the ports see. The locked bench passes unchanged,
+the commit loop stays within 5 cycles, and the outcome stays independent of
+lane timing. After a change to the lanes, the crossbar or the ranker, the bench
+case ``bank_share`` is chosen again, and a cover property in the crossbar
+shows that the collision of review row L2 occurs in the run. Placement is
+judged before the tree: placed setup at SS must reach about +30 ps, which is
+what the tree and the route took from the placements of 1.x (R16 went from
++30.9 ps placed to +4.1 ps routed).
+
+Clock tree
+^^^^^^^^^^
+
+The tree budget at SS, taken from M0, is about 40 ps for the root buffer, 60 ps
+for the buffer that feeds the three unit gates, 35 ps for a gate, and five
+buffer levels of about 55 ps below the work gate, whose branch holds 8,786 of
+the registers. Mean insertion must not exceed 1.2's 384.5 ps. A tree shorter
+by one level returns about 5 ps of setup on the worst paths at 625 ps, because
+the 5% derates act on the part of the two branches below their common point,
+about 250 ps today. Trials that shorten the tree are taken where they return
+slack, and the run record gives the figure.
+
+Spare cells
+^^^^^^^^^^^
+
+About 1% of the cells are spares, in groups on a regular grid over the rows,
+so that the next late change can be made in metal only. Each group holds
+inverters, NAND2, NOR2, AOI21, OAI21, a buffer, a multiplexer and a scan flop,
+with inputs tied low and outputs open. The flop is clocked by ``clk`` and kept
+out of the chains. The groups are placed by query after the first global
+placement and kept by every later stage, and the hand-off lists them.
