@@ -156,7 +156,8 @@ build/flow/place.png: $(call stamps,build/flow/4_place.odb flow/picture.tcl)
 HANDOFF := build/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ppu_top_$(corner).lib)
-HANDOFF_SDCS := $(foreach mode,$(MODES),$(HANDOFF)/ppu_top_$(mode).sdc)
+GRADES := 1g6 1g4
+HANDOFF_SDCS := $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(HANDOFF)/ppu_top_$(mode)_$(grade).sdc))
 include scripts/handoff.mk
 
 handoff: $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF)/ppu_top.gds $(HANDOFF_DESCRIPTIONS)
@@ -169,9 +170,13 @@ $(HANDOFF)/ppu_top_%.lib: $(call stamps,build/flow/final.odb flow/handoff.tcl $(
 # The slow corner's session writes the abstract.
 $(HANDOFF)/ppu_top.lef: $(HANDOFF)/ppu_top_ss.lib ;
 
-$(HANDOFF)/ppu_top_%.sdc: $(HANDOFF)/ppu_top_ss.lib $(call stamps,flow/handoff_sdc.tcl $(FLOW_SDC) constraints/ppu_%.sdc)
-	MODE=$* $(PNR) flow/handoff_sdc.tcl > $(LOGS)/handoff_$*_sdc.log 2>&1 || (tail -20 $(LOGS)/handoff_$*_sdc.log; exit 1)
-	@tail -1 $(LOGS)/handoff_$*_sdc.log
+# The constraints of each mode at each grade, in a session of their own.
+define handoff_sdc_rule
+$(HANDOFF)/ppu_top_%_$(1).sdc: $(HANDOFF)/ppu_top_ss.lib $$(call stamps,flow/handoff_sdc.tcl $(FLOW_SDC) constraints/ppu_%.sdc)
+	MODE=$$* PPU_GRADE=$(1) $(PNR) flow/handoff_sdc.tcl > $(LOGS)/handoff_$$*_$(1)_sdc.log 2>&1 || (tail -20 $(LOGS)/handoff_$$*_$(1)_sdc.log; exit 1)
+	@tail -1 $(LOGS)/handoff_$$*_$(1)_sdc.log
+endef
+$(foreach grade,$(GRADES),$(eval $(call handoff_sdc_rule,$(grade))))
 
 $(HANDOFF)/ppu_top.gds: build/flow/final.gds
 	@mkdir -p $(HANDOFF)
@@ -207,23 +212,35 @@ ci-flow: views place cts
 	fi
 
 # SIGN-OFF
-# The level from the RTL to GDS and the hand-off views, then the sign-off command and the project's own
-# checks. Every part runs, and the target fails if any of them failed.
+# The level from the RTL to GDS and the hand-off views, then the sign-off command at 1.6 GHz and at
+# 1.4 GHz on the same layout, and the project's own checks, at each grade where the clock enters them.
+# Every part runs, and the target fails if any of them failed.
 SIGNOFF_OUT := build/signoff/ppu
+SIGNOFF_1G6_OUT := build/signoff/ppu-1g6
 SIGNOFF_FLAGS ?=                        # --record writes runs/signoff.csv from this run
+
+# $(1) grade, $(2) design file, $(3) sign-off run
+grade_checks = \
+	$(MAKE) netsim-reset netsim-bist NETSIM_DIR=build/netsim/$(1) \
+	    NETSIM_PERIOD=$$(python3 -c 'import json; print(json.load(open("$(2)"))["clocks"][0]["period_ns"])') || status=1; \
+	$(MAKE) ir-mbist mbist-peak POWER_OUT=build/power/$(1) POWER_DESIGN=$(2) PPU_GRADE=$(1) || status=1; \
+	$(MAKE) macro-power POWER_OUT=build/power/$(1) POWER_DESIGN=$(2) PPU_GRADE=$(1) \
+	    SIGNOFF_POWER_TSV=$(3)/power/instances.tsv || status=1; \
+	$(MAKE) power-breakdown POWER_OUT=build/power/$(1) POWER_DESIGN=$(2) PPU_GRADE=$(1) \
+	    BREAKDOWN_SIGNOFF=$(3) || status=1;
 
 signoff:
 	@status=0; \
 	$(MAKE) gds handoff views || status=1; \
+	signoff run signoff/ppu-1g6.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_1G6_OUT) > build/signoff_1g6.log 2>&1 || status=1; \
+	tail -1 build/signoff_1g6.log; \
 	signoff run signoff/ppu.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff.log 2>&1 || status=1; \
 	tail -1 build/signoff.log; \
 	$(MAKE) check || status=1; \
-	$(MAKE) netsim || status=1; \
+	$(MAKE) netsim-scan NETSIM_DIR=build/netsim/scan || status=1; \
+	$(call grade_checks,1g6,signoff/ppu-1g6.design.json,$(SIGNOFF_1G6_OUT)) \
+	$(call grade_checks,1g4,design.json,$(SIGNOFF_OUT)) \
 	$(MAKE) check-vt || status=1; \
-	$(MAKE) ir-mbist || status=1; \
-	$(MAKE) mbist-peak || status=1; \
-	$(MAKE) macro-power SIGNOFF_POWER_TSV=$(SIGNOFF_OUT)/power/instances.tsv || status=1; \
-	$(MAKE) power-breakdown BREAKDOWN_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
 	$(MAKE) equiv || status=1; \
 	exit $$status
 
@@ -233,7 +250,6 @@ clean:
 # EQUIVALENCE
 include tools/equiv.mk
 include tools/mutant_equiv.mk
-include tools/rtl_equiv.mk
 
 # NETLIST SIMULATION
 include scripts/netlist_sim.mk
@@ -244,6 +260,3 @@ include scripts/power_checks.mk
 # TIMING MARGIN
 include scripts/worst_paths.mk
 
-# RELEASE 1.2 ECO
-include scripts/eco.mk
-include tools/eco_equiv.mk

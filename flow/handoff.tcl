@@ -3,7 +3,7 @@ source flow/settings.tcl
 set_thread_count $::env(THREADS)
 set corner $::env(CORNER)
 set tag [string toupper $corner]
-# Release 1.1's layout unless an ECO's is named.
+# The routed layout of make route unless another is named.
 set out [expr {[info exists ::env(HANDOFF_OUT)] ? $::env(HANDOFF_OUT) : "build/handoff"}]
 set layout [expr {[info exists ::env(HANDOFF_LAYOUT)] ? $::env(HANDOFF_LAYOUT) : "build/flow/final.odb"}]
 file mkdir $out

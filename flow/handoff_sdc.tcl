@@ -2,7 +2,8 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/settings.tcl
 set_thread_count $::env(THREADS)
 set mode $::env(MODE)
-# Release 1.1's layout unless an ECO's is named.
+set grade $::env(PPU_GRADE)
+# The routed layout of make route unless another is named.
 set out [expr {[info exists ::env(HANDOFF_OUT)] ? $::env(HANDOFF_OUT) : "build/handoff"}]
 set layout [expr {[info exists ::env(HANDOFF_LAYOUT)] ? $::env(HANDOFF_LAYOUT) : "build/flow/final.odb"}]
 
@@ -25,6 +26,6 @@ read_spef $out/ppu_top_ss.spef
 set ::clock_tree_built 1
 read_sdc constraints/ppu_$mode.sdc
 set_propagated_clock [all_clocks]
-write_sdc $out/ppu_top_$mode.sdc
+write_sdc $out/ppu_top_${mode}_$grade.sdc
 
-puts "Hand-off views: constraints of mode $mode written to $out"
+puts "Hand-off views: constraints of mode $mode at grade $grade written to $out"

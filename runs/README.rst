@@ -36,6 +36,7 @@ R23   3950d4c      sign-off  100,129          +14.9 so  0          +12.9 so  0  
 R24   3950d4c      sign-off  100,129          +14.9 so  0          +12.9 so  0          0      36,562 core
 R25   eco 565e2c4  sign-off  100,159          +13.8 so  0          +12.9 so  0          0      36,562 core
 R26   eco 565e2c4  sign-off  100,159          +13.8 so  0          +12.9 so  0          0      36,562 core
+M0    ee66d36      timing    100,142          -61.1 so  -2.01 so   +9.7 so   0          --     36,562 core
 ===== ============ ========= ================ ========= ========== ========= ========== ====== ============
 
 Records: ``r01_lanes.rst``, ``r02_first_place.rst``, ``r03_place_repair.rst``,
@@ -96,3 +97,7 @@ R25 is the ECO configuration's sign-off in the working build (every check but
 the record check, which had no row yet). R26 is ``make signoff
 SIGNOFF_FLAGS=--record`` of a clean ``565e2c4``: ``SIGNOFF PASS`` for 1.1 and for
 the ECO, with the same ECO DEF as R25 (``r26_signoff.txt``).
+
+M0 (``m0_1g6_start.rst``) is the first layout at 1.6 GHz, of the folded 1.2
+RTL, timed by the sign-off command's timing checks alone: the starting point of
+release 2.0.

@@ -2,10 +2,13 @@ include tools/power.mk
 
 # POWER CHECKS
 # The memory test IR drop and the macro power check read dumps of the RTL bench, made here with the
-# bench's own period. The kit's cell models cover the clock gate cells that the RTL instantiates.
+# period of the grade's design file. The kit's cell models cover the clock gate cells that the RTL
+# instantiates. make signoff runs them once a grade, each with its own POWER_OUT, POWER_DESIGN and
+# PPU_GRADE.
 .PHONY: ir-mbist mbist-peak macro-power check-vt power-breakdown
 
-POWER_OUT := build/power
+POWER_OUT ?= build/power
+POWER_DESIGN ?= design.json
 POWER_DB ?= build/flow/final.odb
 POWER_DEF ?= $(POWER_DB:.odb=.def)
 SIGNOFF_POWER_TSV ?= build/signoff/ppu/power/instances.tsv
@@ -19,7 +22,7 @@ POWER_IR_LIMIT_PCT := 3.0
 
 POWER_BENCH_FILES := $(shell cat rtl/files.f) $(wildcard rtl/models/*.v) tb/ppu_tb.sv
 POWER_BENCH_DATA := $(wildcard tests/cases/*.hex)
-POWER_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+POWER_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(POWER_DESIGN)"))["clocks"][0]["period_ns"])')
 POWER_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # A dump counts only if the run ends in BENCH PASS.
@@ -73,7 +76,7 @@ check-vt:
 # The sign-off run's power by unit and kind, from its own layout, parasitics and activity. The same timer
 # session then holds every register's data pins still, which parts the registers' clock pin power.
 BREAKDOWN_SIGNOFF ?= build/signoff/ppu
-BREAKDOWN_OUT := $(POWER_OUT)/breakdown
+BREAKDOWN_OUT = $(POWER_OUT)/breakdown
 BREAKDOWN_INPUTS := power/instances.tsv power/ports.sdc activity/activity.tcl layout/final.def parasitics/TT.spef
 
 power-breakdown:

@@ -1,185 +1,0 @@
-include = ["signoff/ppu.limits.toml", "signoff/ppu.bumps.toml"]
-# Release 1.2: the CTRL.BYPASS register, added by an ECO on the routed database of release 1.1. The RTL,
-# bench and model are the patched copy of make eco-src.
-name = "ppu-eco"
-design = "eco/design.json"
-# axi_clk is clk divided by two in the SoC, with the same origin.
-related_clocks = [["clk", "axi_clk"]]
-
-[vars]
-layout = "build/eco/flow/final"    # DEF and GDS without their suffix; -D layout=... judges another run
-
-[files]
-synth = "build/eco/synth/ppu_top.v"
-def = "$layout.def"
-gds = "$layout.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/ppu_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ppu_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/ppu_capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/ppu_mbist.sdc"]
-
-# FROZEN LAYOUT
-# The routed database of release 1.1 as make route builds it.
-[frozen]
-start = "build/flow/final.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline"]
-
-# GOALS
-# Release 1.1: the trial window's power at TT at least 20% below release 1.0's 53.53 mW (run R19).
-[[goal]]
-figure = "power_mw"
-max = 42.8
-
-# Release 1.2: twice the ECO's estimate of 32 cells and about 80 rerouted nets (the plan, Release 1.2
-# ECO), and no cell of release 1.1 moved, resized or removed.
-[[goal]]
-figure = "cells_added"
-max = 64
-
-[[goal]]
-figure = "nets_rerouted"
-max = 160
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-# MACROS
-# The Liberty views are run-time copies with the sheet's clock energy (scripts/macro_views.py).
-[[macro]]
-name = "fakeram_256x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
-lib = { slow = "build/views/fakeram_256x64.lib", typical = "build/views/fakeram_256x64.lib", fast = "build/views/fakeram_256x64.lib" }
-model = ["rtl/models/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeregfile_32x46"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
-lib = { slow = "build/views/fakeregfile_32x46.lib", typical = "build/views/fakeregfile_32x46.lib", fast = "build/views/fakeregfile_32x46.lib" }
-model = ["rtl/models/fakeregfile_32x46.v"]
-
-[[macro]]
-name = "fakeram7_128x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
-lib = { slow = "build/views/fakeram7_128x64.lib", typical = "build/views/fakeram7_128x64.lib", fast = "build/views/fakeram7_128x64.lib" }
-model = ["rtl/models/fakeram7_128x64.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
-lib = { slow = "build/views/fakeram7_256x32.lib", typical = "build/views/fakeram7_256x32.lib", fast = "build/views/fakeram7_256x32.lib" }
-model = ["rtl/models/fakeram7_256x32.v"]
-
-# TEST LOGIC ADDED IN THE LAYOUT
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched into chains after the floorplan"
-
-# SCAN LOCKUPS
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "DLLx1 lockup latches where a scan chain passes from clk flops to axi_clk flops"
-
-# UNREAD INPUTS
-[[allow]]
-what = "unread_input"
-names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
-reason = "AXI4-Lite byte address bits below the 32-bit word, ignored by the register map"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_mbist_seq.done", "u_tap.mbist_ctrl[0]"]
-gated_by = ["scan_mbist_en"]
-reason = "memory test start from the TAP into clk (u_mbist_start_sync, gated ahead of it by scan_mbist_en) and done back into tap_tck (u_mbist_done_sync)"
-
-[[crossing]]
-scheme = "qualified"
-from = ["g_rel[*].u_mem_rel.u_mbist.err_addr", "g_rel[*].u_mem_rel.u_mbist.err_bit", "g_rel[*].u_mem_rel.u_mbist.err_element", "g_rel[*].u_mem_rel.u_mbist.fail",
-        "g_syn[*].u_mem_syn.u_mbist.err_addr", "g_syn[*].u_mem_syn.u_mbist.err_bit", "g_syn[*].u_mem_syn.u_mbist.err_element", "g_syn[*].u_mem_syn.u_mbist.fail",
-        "u_mem_col.u_mbist.err_addr", "u_mem_col.u_mbist.err_bit", "u_mem_col.u_mbist.err_element", "u_mem_col.u_mbist.fail",
-        "u_mem_row.u_mbist.err_addr", "u_mem_row.u_mbist.err_bit", "u_mem_row.u_mbist.err_element", "u_mem_row.u_mbist.fail",
-        "u_mem_log.u_mbist.err_addr", "u_mem_log.u_mbist.err_bit", "u_mem_log.u_mbist.err_element", "u_mem_log.u_mbist.fail",
-        "u_mbist_seq.pass"]
-to = ["u_tap.dr_shift"]
-reason = "memory test results held still from done until the next start, read into MBIST_STATUS only once the synchronized done is seen"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "axi_aresetn"]
-modes = ["func", "mbist"]
-reason = "core and AXI resets, each into its own synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["tap_trst_n"]
-to = ["u_mbist_done_sync.first_stage", "u_mbist_done_sync.sync_out"]
-modes = ["func", "mbist"]
-reason = "the TAP reset clears the done synchronizer of the tap_tck domain"
-
-[[crossing]]
-scheme = "other"
-from = ["tap_trst_n"]
-modes = ["func", "mbist"]
-reason = "IEEE 1149.1 TRST: asynchronous clear of the TAP controller and its registers, released while tap_tck is stopped or TMS is high"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_aresetn", "tap_trst_n", "u_tap.scan_cfg_reg"]
-modes = ["capture"]
-reason = "in capture the tester drives the resets directly through the scan bypass of the synchronizers, and SCAN_CFG is set through the TAP before capture and held"
-
-# FAULTS IN THE NEW LOGIC
-# Each patch changes the ECO's RTL in the patched copy under build/, which the bench reads.
-
-[[fault]]
-patch = "eco/faults/bypass_ignored.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/faults/copy_not_held.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/faults/copy_one_edge_early.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/faults/ctrl_partial_strobe.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/faults/ctrl_read_zero.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/faults/ctrl_reset_lost.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/faults/ctrl_write_slverr.patch"
-fails = "bench"
