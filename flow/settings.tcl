@@ -41,10 +41,14 @@ set place_setup_margin 10.0       ;# ps, for the wires and the tree to come
 set slvt_limit 0.32               ;# share of the cells
 
 # CLOCK TREE
-set cts_root_buffer BUFx12_ASAP7_75t_R
-set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# Clusters of 40 sinks on BUFx8 to BUFx16f take one buffer level out of the tree: on the placement of
+# run M0 the mean clk insertion at SS fell from 429.0 to 366.8 ps and the tree from 1,315 to 752 buffers,
+# with clock pin slew at SS still under 60 ps. Clusters of 32 gave 396.2 ps and of 48 gave 360.7 ps,
+# with more failing slack before repair than at 40.
+set cts_root_buffer BUFx16f_ASAP7_75t_R
+set cts_buffers {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set cts_max_skew 30.0               ;# ps
-set cts_cluster_size 24
+set cts_cluster_size 40
 set axi_root_gap 20.0               ;# ps, largest mean insertion of clk over axi_clk at SS
 set axi_root_aim 10.0               ;# ps, gap that the root delay aims at, since repair after it moves the means
 set axi_root_buffer BUFx2_ASAP7_75t_L
