@@ -90,7 +90,12 @@ bumps: build/flow/3_pdn.odb
 build/flow/4_1_global.odb: $(call stamps,build/flow/3_pdn.odb flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC)) $(STAMPS)/tools.sha
 	$(call run_stage,flow/global_place.tcl,4_1_global)
 
-build/flow/4_2_stitch.odb: $(call stamps,build/flow/4_1_global.odb flow/scan_stitch.tcl $(FLOW_COMMON)) $(STAMPS)/tools.sha
+# The spare cells stand locked on their grid from here on.
+build/flow/4_1_spares.odb: $(call stamps,build/flow/4_1_global.odb flow/spares.tcl $(FLOW_COMMON)) $(STAMPS)/tools.sha
+	$(call run_stage,flow/spares.tcl,4_1_spares)
+	@grep -h '^Spare cells:' $(LOGS)/4_1_spares.log
+
+build/flow/4_2_stitch.odb: $(call stamps,build/flow/4_1_spares.odb flow/scan_stitch.tcl $(FLOW_COMMON)) $(STAMPS)/tools.sha
 	$(call run_stage,flow/scan_stitch.tcl,4_2_stitch)
 	@grep -h '^Scan stitch:' $(LOGS)/4_2_stitch.log
 

@@ -131,6 +131,8 @@ ppu_top.chains           the 24 scan chains in shift order, with clocks, polarit
 ppu_top.bist             memory test: controller, group and start of each macro,
                          March C- elements, error latch fields, cycle counts, TAP
                          instructions and the sequence (``scripts/bist_description.py``)
+ppu_top.spares           spare cells: cell, group, position, orientation and output
+                         net of each (``scripts/spare_description.py``)
 ======================== ===========================================================
 
 The kit has one set of extraction rules (the platform's ``rcx_patterns.rules``),
@@ -321,6 +323,79 @@ the patterns. ``ppu_top.chains`` marks them (2,141 flops, from the netlist's
 structure). In the netlist scan run one capture, with ``SCAN_CFG`` at 0, left
 238 of the 19,605 captured bits unknown (194 on R19).
 
+Spare cells
+-----------
+
+The layout holds 77 groups of spare cells for metal-only changes, one at each
+point of a grid of 11 by 7 points at a pitch of 21.6 um, centred on the core.
+Group 0 belongs to the south-west point (13.986, 11.88 um) and the numbers run
+row by row towards the north-east. A group whose point falls on a macro, its
+halo, a pin channel or a bank register fence stands at the nearest free place
+in the rows. Each group is one run of cells side by side in a row, 4.914 um
+long, with the tie cell first. All cells are RVT:
+
+=================== ===== ==================================================
+Cell                Count Use
+=================== ===== ==================================================
+TIELOx1_ASAP7_75t_R 1     holds every input of the group low
+INVx1_ASAP7_75t_R   3     inverters, one of them meant for the AO22's select
+NAND2x1_ASAP7_75t_R 2
+NOR2x1_ASAP7_75t_R  2
+AOI21x1_ASAP7_75t_R 1
+OAI21x1_ASAP7_75t_R 1
+BUFx2_ASAP7_75t_R   1
+AO22x1_ASAP7_75t_R  1     2-input multiplexer with an inverter, because the
+                          library has no multiplexer cell
+SDFHx1_ASAP7_75t_R  1     scan flop on ``clk``, in no chain
+=================== ===== ==================================================
+
+An instance is named by its group, cell and index (``spare_g017_nand2_0``), and
+the group's tie net by its group (``spare_g017_low``). Every input but the
+flop's ``CLK`` is on the tie net and every output is open. The flop's ``CLK`` is
+a sink of the ``clk`` tree like any core register, so that the sign-off does
+not take it for an unclocked register, and its ``D``, ``SI`` and ``SE`` are
+low. The scan stitching leaves the spare flops out, and the 24 chains hold 816
+or 817 flops as before.
+
+The spares are placed and locked after the first global placement, before the
+scan stitching, and the timed placement moves the other cells around them. The
+gates, the tie cells and the tie nets are dont_touch, so that the repairs
+neither size nor remove them. The flops are not, because the clock tree builder
+leaves a dont_touch sink off its tree, and they have no timing path to repair.
+``make check`` holds the placed layout to the settings: every group complete
+and on its tie cell, the flops on ``clk``, the outputs open and at least one
+group in each quarter of the core.
+
+We measured the figures of this section on a run of the flow that went on to
+detailed routing while setup still failed (``ROUTE_SETUP_LIMIT=200``), not on a
+sign-off run. The 1,001 spare cells are 0.97% of the 103,181 cells of the
+routed layout (fill and taps aside) and 0.67% of their area (102.2 um2). 35
+groups stand within 0.25 um of their grid point and 2 within 1.8 um. The other
+40 were moved off closed points by 5.9 to 33.9 um. The farthest of them belong
+to the points over the reliability banks, and stand at the edges of the band
+between the bank rows. Each quarter of the core holds 15 to 24 groups. Every
+spare of the routed layout has the cell and place that the insertion gave it.
+On that layout the sign-off command's placement, structure, equiv, clocks and
+constrained checks passed with the spares in place, and ``make equiv`` proved
+the routed netlist equal to the RTL.
+
+A metal-only change builds its new function from the cells of the group nearest
+the logic that it changes, or of two neighbouring groups. Each input that the
+function needs is taken off the tie net and wired to its source, and the output
+that it uses is wired to the loads in place of the old driver. The unused cells
+stay tied and open. No cell is added, moved or removed, so only the metal and
+via masks change. A change that takes a spare flop as a register uses its
+inverted output ``QN``. Its ``SE`` and ``SI`` stay low unless the change also
+stitches it into a chain, which then needs a new ``ppu_top.chains`` and new
+patterns.
+
+``ppu_top.spares`` in the hand-off set lists every spare with its cell, group,
+position (the lower left corner, in um), orientation and the net on its output,
+which is ``open`` while the cell is unused. ``make handoff`` writes it from the
+routed DEF, and fails when a spare is missing, stands off its group's run or
+away from the place that the insertion gave it, or when a group's cells differ
+from ``flow/settings.tcl``.
+
 Supply
 ------
 
@@ -390,3 +465,4 @@ Open
 * The bench case ``bank_share`` depends on the lanes' timing and may need new
   stimulus after a change there.
 * The limits of the timing models listed under Hand-off views.
+* A whole sign-off run on a layout with spare cells.

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db build/flow/4_1_global.odb
+read_db build/flow/4_1_spares.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -63,9 +63,15 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# The spare flops stay out of the chains. Their SI and SE are tied low until a metal change takes one.
 set flops {}
+set spares 0
 foreach inst [$block getInsts] {
     if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
         continue
     }
     set clock [clock_port [[$inst findITerm CLK] getNet]]
@@ -240,7 +246,7 @@ foreach net [$block getNets] {
     }
 }
 
-puts "Scan stitch: $total flops in $chain_count chains of $share to [expr {$share + ($extra > 0)}], $lockups lockup latches, $dropped loops removed"
+puts "Scan stitch: $total flops in $chain_count chains of $share to [expr {$share + ($extra > 0)}], $lockups lockup latches, $dropped loops removed, $spares spare flops left out"
 
 write_db build/flow/4_2_stitch.odb
 write_def build/flow/4_2_stitch.def

@@ -40,6 +40,25 @@ set place_density 0.70
 set place_setup_margin 10.0       ;# ps, for the wires and the tree to come
 set slvt_limit 0.32               ;# share of the cells
 
+# SPARE CELLS
+# A group is a tie cell and the twelve cells of spare_group, 4.914 um side by side in one row. About 1% of
+# the routed layout's 100,000 cells is 77 groups of 13, one to every 475 um2 of the 241.8 x 151.2 um core,
+# which is a pitch of 21.8 um. The nearest pitch in whole rows and sites, 21.6 um (80 rows, 400 sites),
+# fits a grid of 11 x 7 = 77 groups or 1,001 cells.
+set spare_pitch 21.6                ;# um, both ways
+set spare_tie TIELOx1_ASAP7_75t_R   ;# holds every input of its group low
+# The library has no multiplexer, so the AO22 with the third inverter on its select stands in for one.
+set spare_group {
+    inv   INVx1_ASAP7_75t_R   3
+    nand2 NAND2x1_ASAP7_75t_R 2
+    nor2  NOR2x1_ASAP7_75t_R  2
+    aoi21 AOI21x1_ASAP7_75t_R 1
+    oai21 OAI21x1_ASAP7_75t_R 1
+    buf   BUFx2_ASAP7_75t_R   1
+    ao22  AO22x1_ASAP7_75t_R  1
+    sdfh  SDFHx1_ASAP7_75t_R  1
+}
+
 # CLOCK TREE
 # Clusters of 40 sinks on BUFx8 to BUFx16f take one buffer level out of the tree: on the placement of
 # run M0 the mean clk insertion at SS fell from 429.0 to 366.8 ps and the tree from 1,315 to 752 buffers,

@@ -288,7 +288,7 @@ def main():
                 described.append((name, kind, load, unload, clock))
             chains.append((chain, described, total))
         unchained = sorted(name for name, (master, _) in netlist.cells.items()
-                           if SCAN_FLOP.match(master) and name not in in_chains)
+                           if SCAN_FLOP.match(master) and name not in in_chains and not name.startswith("spare_"))
         if unchained:
             faults.append(f"scan flops in no chain: {len(unchained)}, first {unchained[0]}")
         if faults:

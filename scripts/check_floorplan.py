@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow settings to the floorplan and scan targets."""
+"""Hold a placed DEF and the flow settings to the floorplan, scan and spare cell targets."""
 
 import argparse
 import collections
@@ -21,6 +21,7 @@ CLOCK_PINS = {"clk": "west", "axi_clk": "north", "tap_tck": "south"}
 PLAIN_FLOP_PATTERN = re.compile(r"^DFF(H|L)QN?x\d")
 SCAN_FLOP_PATTERN = re.compile(r"^SDF(H|L)x\d")
 REGISTER_PATTERN = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
+SPARE_PATTERN = re.compile(r"^spare_g(\d+)_([a-z0-9]+)_(\d+)$")
 
 # DEF orientation, its OpenROAD name, and whether the pins on the master's left edge face east
 ORIENTATIONS = {"N": ("R0", False), "FN": ("MY", True), "S": ("R180", True), "FS": ("MX", False)}
@@ -511,6 +512,8 @@ def check_scan(report, design, masters, settings):
     scan = 0
     off_enable = []
     for name, component in design.components.items():
+        if is_spare(name):
+            continue
         if SCAN_FLOP_PATTERN.match(component[0]):
             scan += 1
             if source_port(wiring, pin_net.get((name, "SE"))) != "scan_en":
@@ -582,7 +585,8 @@ def check_chains(report, design, masters, chains_path, chain_count, balance):
               for chain, members in chains.items()}
     listed = {cell for members in chains.values() for _, cell, _ in members}
     left_out = [name.replace("\\", "") for name, component in design.components.items()
-                if SCAN_FLOP_PATTERN.match(component[0]) and name.replace("\\", "") not in listed]
+                if SCAN_FLOP_PATTERN.match(component[0]) and not is_spare(name)
+                and name.replace("\\", "") not in listed]
     spread = max(counts.values()) - min(counts.values()) if counts else 0
     report.result("chain balance", len(chains) == chain_count and spread <= balance and not unknown and not left_out,
                   f"{len(chains)} chains of {min(counts.values(), default=0)} to {max(counts.values(), default=0)} "
@@ -637,6 +641,108 @@ def check_chains(report, design, masters, chains_path, chain_count, balance):
                   + (f", {len(faults)} faults, first: {'; '.join(faults[:3])}" if faults else ""))
 
 
+# SPARE CELLS
+
+def is_spare(name):
+    return name.startswith("spare_")
+
+
+def spare_plan(settings, design):
+    """Columns and lines of the spare grid, and the members of a group as (role, index, cell) in row order."""
+    x0, y0, x1, y1 = core_box(design)
+    pitch = float(settings["spare_pitch"])
+    words = settings["spare_group"]
+    if len(words) % 3:
+        raise SystemExit("spare_group of the settings is not a list of role, cell and count")
+    members = [("tie", 0, settings["spare_tie"])]
+    for role, cell, count in zip(words[0::3], words[1::3], words[2::3]):
+        members += [(role, index, cell) for index in range(int(count))]
+    return round((x1 - x0) / pitch), round((y1 - y0) / pitch), members
+
+
+def spare_groups(design):
+    """Group -> {(role, index): instance}, and the spare names that fit no group."""
+    groups = collections.defaultdict(dict)
+    strays = []
+    for name in design.components:
+        match = SPARE_PATTERN.match(name)
+        if match:
+            groups[int(match.group(1))][(match.group(2), int(match.group(3)))] = name
+        elif is_spare(name):
+            strays.append(name)
+    return groups, strays
+
+
+def spare_faults(design, settings):
+    """What keeps the spares from matching the settings: missing, changed or extra cells and groups."""
+    columns, lines, members = spare_plan(settings, design)
+    groups, strays = spare_groups(design)
+    wanted = {(role, index): cell for role, index, cell in members}
+    faults = [f"{name} fits no group" for name in strays]
+    for group in range(columns * lines):
+        found = groups.get(group, {})
+        if not found:
+            faults.append(f"group {group} missing")
+            continue
+        for key, cell in wanted.items():
+            name = found.get(key)
+            if name is None:
+                faults.append(f"group {group} has no {key[0]}_{key[1]}")
+            elif design.components[name][0] != cell:
+                faults.append(f"{name} is {design.components[name][0]}, not {cell}")
+        faults += [f"{name} is not in the group of the settings" for key, name in found.items() if key not in wanted]
+    faults += [f"group {group} is beyond the {columns} x {lines} grid" for group in groups if group >= columns * lines]
+    return faults
+
+
+def check_spares(report, design, masters, settings):
+    columns, lines, members = spare_plan(settings, design)
+    groups, _ = spare_groups(design)
+    faults = spare_faults(design, settings)
+    cells = sum(len(found) for found in groups.values())
+    report.result("spare cells", not faults,
+                  f"{len(groups)} groups of {len(members)} cells on a grid of {columns} x {lines}, {cells} cells"
+                  + (f", {len(faults)} faults, first: {'; '.join(faults[:3])}" if faults else ""))
+
+    x0, y0, x1, y1 = core_box(design)
+    quarters = collections.Counter()
+    for found in groups.values():
+        places = [design.components[name][2:4] for name in found.values() if design.components[name][2] is not None]
+        if places:
+            x = sum(place[0] for place in places) / len(places)
+            y = sum(place[1] for place in places) / len(places)
+            quarters[("south" if y < (y0 + y1) / 2 else "north") + ("west" if x < (x0 + x1) / 2 else "east")] += 1
+    names = ("southwest", "southeast", "northwest", "northeast")
+    report.result("spare spread", all(quarters[name] for name in names),
+                  ", ".join(f"{quarters[name]} groups {name}" for name in names) + " of the core")
+
+    wiring = connectivity(design, masters)
+    pin_net = wiring[0]
+    faults = []
+    for found in groups.values():
+        tie = found.get(("tie", 0))
+        low = pin_net.get((tie, "L")) if tie else None
+        for name in found.values():
+            master = masters.get(design.components[name][0])
+            if master is None:
+                faults.append(f"{name} has no LEF view")
+                continue
+            for pin, (direction, use, _) in master.pins.items():
+                net = pin_net.get((name, pin))
+                if use not in ("SIGNAL", "CLOCK") or name == tie:
+                    continue
+                if pin == "CLK":
+                    if source_port(wiring, net) != "clk":
+                        faults.append(f"{name}/CLK is not clocked from clk")
+                elif direction == "INPUT" and (net is None or net != low):
+                    faults.append(f"{name}/{pin} is not on the tie cell of its group")
+                elif direction == "OUTPUT" and net is not None:
+                    faults.append(f"{name}/{pin} drives {net}")
+    report.result("spare wiring", not faults and groups,
+                  "inputs on the tie cell of each group, flops clocked from clk, outputs open"
+                  if not faults else f"{len(faults)} faults, first: {'; '.join(faults[:3])}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF")
@@ -675,6 +781,7 @@ def main():
         raise SystemExit("no pattern for the bank registers: give --registers or bank_register_pattern")
     check_bank_distance(report, design, masters, macros, pattern)
     check_scan(report, design, masters, settings)
+    check_spares(report, design, masters, settings)
     if arguments.chains:
         check_chains(report, design, masters, arguments.chains, CHAIN_COUNT, CHAIN_BALANCE)
     if report.failures:

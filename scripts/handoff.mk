@@ -1,11 +1,14 @@
 # HAND-OFF DESCRIPTIONS
-# Pin order, scan chains and memory test of the routed block, for the SoC's integration and test.
-HANDOFF_DESCRIPTIONS := $(HANDOFF)/ppu_top.pins $(HANDOFF)/ppu_top.chains $(HANDOFF)/ppu_top.bist
+# Pin order, scan chains and memory test of the routed block, for the SoC's integration and test, and the
+# spare cells for a metal-only change.
+HANDOFF_DESCRIPTIONS := $(HANDOFF)/ppu_top.pins $(HANDOFF)/ppu_top.chains $(HANDOFF)/ppu_top.bist \
+        $(HANDOFF)/ppu_top.spares
 
-# The finish stage writes the DEF and the netlist beside its database, and the stitch stage the chain
-# order beside its own, so these rules only order them after their stages.
+# The finish stage writes the DEF and the netlist beside its database, the stitch stage the chain order
+# and the spare stage a DEF beside their own, so these rules only order them after their stages.
 build/flow/final.def build/flow/final.v: build/flow/final.odb ;
 build/flow/chains.txt: build/flow/4_2_stitch.odb ;
+build/flow/4_1_spares.def: build/flow/4_1_spares.odb ;
 
 $(HANDOFF)/ppu_top.pins $(HANDOFF)/ppu_top_pins.csv &: $(call stamps,build/flow/final.def scripts/pin_order.py \
         scripts/check_floorplan.py flow/settings.tcl doc/interface.rst)
@@ -21,3 +24,9 @@ $(HANDOFF)/ppu_top.bist: $(call stamps,build/flow/final.v scripts/bist_descripti
         $(RTL_FILES) doc/interface.rst doc/plan.rst)
 	@mkdir -p $(HANDOFF)
 	python3 scripts/bist_description.py build/flow/final.v --out $@
+
+# Every spare must stand where the insertion stage put it.
+$(HANDOFF)/ppu_top.spares: $(call stamps,build/flow/final.def build/flow/4_1_spares.def scripts/spare_description.py \
+        scripts/check_floorplan.py flow/settings.tcl)
+	@mkdir -p $(HANDOFF)
+	python3 scripts/spare_description.py build/flow/final.def --placed build/flow/4_1_spares.def --out $@
