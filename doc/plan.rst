@@ -117,9 +117,15 @@ one cycle: the ending column's words are pushed at once, and the register goes
 on with the next column's. A finished word enters a 4-entry queue in front of
 its bank, which drains as read, XOR and masked write. Words not yet written in
 this sector read as zero, which clears the banks without a separate pass. The
-queues drain within 14 cycles of the last beat.
+queues drain within 15 cycles of the last beat.
 
 ``ppu_check_scan`` then reads all 256 syndrome words and counts ``U``.
+Its count pass adds each word's 16 bits as two halves of 8, and the adder tree
+that sums the rows keeps every stage within 7 bits, with the carry joined one
+stage later. Each word's "at most one unsatisfied check" mark is stored in the
+count pass and travels with the word into the list pass. From release 2.0 the
+scan takes one cycle more than in 1.2, and the builder one more, so a sector's
+processing and the ``TIMING`` reading are 2 cycles longer.
 
 * ``U = 0``: the sector is fixed as received. No trials run.
 * ``U > 64``: the sector is passed through unfixed. No expansion or trials run.
@@ -308,19 +314,32 @@ gate on each macro clock pin follows that port's access.
 =================== =============================== ============================== ================================
 Gate                Registers                       Enable                         Closed
 =================== =============================== ============================== ================================
-u_build_clock_gate  syndrome builder (3,285)        the cycle that accepts a       from the end of the build after
-                                                    sector, ``load_open``, or the  the load to the next accepted
-                                                    builder not quiet              sector: check scan, expansion,
-                                                                                   trials, memory test
-u_scan_clock_gate   check scanner (3,395)           ``scan_start``, or the         all but the count and list
-                                                    scanner busy                   passes, about 40 to 130 cycles
-                                                                                   a sector
+u_build_clock_gate  syndrome builder (3,285)        ``build_active``, registered:  from the end of the build after
+                                                    the cycle that accepts a       the load to the next accepted
+                                                    sector, ``load_open``, or the  sector: check scan, expansion,
+                                                    builder not quiet              trials, memory test
+u_scan_clock_gate   check scanner (3,395)           ``scan_start``, or             all but the count and list
+                                                    ``scan_active``, the scanner   passes, about 40 to 130 cycles
+                                                    busy or started in the cycle   a sector
+                                                    before
 u_work_clock_gate   lanes, crossbar, ranker, flip   ``mbist_active`` low           memory test
                     trial unit, processing control
                     (8,786)
 macro clock gates   one clock pin of a macro (31)   that port's access, or the     cycles without an access
                                                     memory test's access
 =================== =============================== ============================== ================================
+
+Each unit gate stands near the root of its branch of the tree, about 270 ps
+ahead of the registers that compute its enable at 1.6 GHz, so its enable and
+its reset come from registers of their own with at most one OR behind them.
+``build_active`` and ``scan_active`` follow the old enables one cycle late, so a
+gate opens on the cycle of the old enable only through the terms that the
+sequencer drives (``accept`` is delayed to the builder's ``load_start`` by one
+register, ``scan_start`` stays in the scan gate's enable) and closes one cycle
+later than before. Each gate's reset term is the retimed reset delayed by one
+register, which the minimum reset length covers. Two more assertions in
+``ppu_core`` check that each registered enable is high in every cycle in which
+the old enable would have been.
 
 The builder is quiet when no beat is in its pipeline, its row queues, reads and
 merges are empty, and no column table fetch is issued or pending. The scanner is

@@ -123,13 +123,15 @@ from the design review (Design review).
      - R1, L2, L3, S1
    * - ``+test=after_reset``
      - Loads the tables, pulses ``rst_n`` and sends bank_share one beat a
-       cycle as the first sector after the reset. Three 4-cycle pairs make
-       12 unsatisfied checks, every single is rejected with ``U'`` equal to
-       ``U``, and the pairs commit at trials 32, 43 and 51. A syndrome bit
-       read from the wrong word turns such a single into a commit and changes
-       the trial count. After the reset the lanes reach the trial phase with a
-       fixed timing, in which lanes 0 and 2 ask for one word index in two
-       banks while a third lane holds the bank of lane 0.
+       cycle as the first sector after the reset. Six 4-cycle pairs make 24
+       unsatisfied checks, every single is rejected, and the pairs commit at
+       trials 36, 75, 76, 77 and 79 and fix the sector at trial 94. A syndrome
+       bit read from the wrong word changes these decisions and the trial
+       count. After the reset the lanes reach the trial phase with a fixed
+       timing, in which lanes 0 and 2 ask for one word index in two banks
+       while a third lane holds the bank of lane 0. The crossbar counts that
+       collision (cover ``bank_share``) and prints the count as
+       ``COVER bank_share`` when the run ends.
      - Specification, Expansion and ranking, Trial evaluation and commit.
      - L2
    * - ``+test=axi``
@@ -349,7 +351,8 @@ Notes
   generator's search for it starts at a fixed draw, which was picked by
   simulating the sector after a core reset. Any change to the lanes, the
   crossbar or the ranker can move that timing, so the case then has to be
-  chosen again.
+  chosen again, with a draw whose after_reset run prints a ``COVER
+  bank_share`` count above zero.
 * With the after_reset run, the mutant draw with 4 lanes has one survivor
   fewer than before. Of the survivors that are left:
 

@@ -487,7 +487,7 @@ CASES = [
 # bank_share needs lanes 0 and 2 to ask for one word index in two banks while a third lane holds the
 # bank of lane 0, and the model has no lane timing. Its search starts at a draw that showed this timing
 # in a simulation of the sector after a core reset, so pick it again after a change to the lanes.
-FIRST_ATTEMPT = {"bank_share": 256}
+FIRST_ATTEMPT = {"bank_share": 287}
 
 
 def search(builder, name, build, seed):

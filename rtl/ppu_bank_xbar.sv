@@ -86,26 +86,25 @@ module ppu_bank_xbar import ppu_pkg::*; (
 
   // SYNDROME READ ARBITRATION
   // The winner of a bank is the first requester in priority order. Every lane asking for the same word
-  // of that bank is granted with it and shares the access. A read of the word that an undo writes in the
-  // same cycle waits a cycle: the macro gives no read data when both ports take one word on one edge.
-  // Commit writes need no such test, because syn_hold stops every read while they are written.
-  logic [LANES-1:0][LANES-1:0] syn_same_bank;
-  logic [LANES-1:0][LANES-1:0] syn_same_word;
-  logic [LANES-1:0]            syn_collide;
-  logic [LANES-1:0]            syn_ask;
-  logic [LANES-1:0]            syn_win;
-  logic [SYN_BANKS-1:0]        syn_read;
-  logic [SYN_BANKS-1:0][4:0]   syn_read_word;
+  // of that bank is granted with it and shares the access. A lane holds its bank select at zero while
+  // it has no request, so the select alone says who asks. The bank addresses follow the requests alone,
+  // and the hold and the undo writes only gate the grants and the read enables.
+  // A bank that an undo writes takes no read in that cycle, since the macro gives no read data when
+  // both ports take one word on one edge. Commit writes are covered by syn_hold, which stops every read.
+  logic [LANES-1:0][SYN_BANKS-1:0] syn_ask;
+  logic [SYN_BANKS-1:0][LANES-1:0] syn_first;      // the lane that a bank serves
+  logic [LANES-1:0][LANES-1:0]     syn_same_bank;
+  logic [LANES-1:0][LANES-1:0]     syn_same_word;
+  logic [LANES-1:0]                syn_win;
+  logic [LANES-1:0]                syn_open;       // neither held nor written
+  logic [SYN_BANKS-1:0]            syn_asked;
+  logic [SYN_BANKS-1:0]            syn_read;
+  logic [SYN_BANKS-1:0][4:0]       syn_read_word;
 
   always_comb begin
     for (int m = 0; m < LANES; m++) begin
-      syn_collide[m] = 1'b0;
-      for (int b = 0; b < SYN_BANKS; b++) begin
-        if (syn_req_bank[m][b] && syn_write[b] && syn_write_word[b] == syn_req_word[m]) begin
-          syn_collide[m] = 1'b1;
-        end
-      end
-      syn_ask[m] = syn_req_valid[m] && !syn_hold && !syn_collide[m];
+      syn_ask[m] = syn_req_bank[m];
+      syn_open[m] = !syn_hold && ((syn_req_bank[m] & syn_write) == '0);
     end
     for (int p = 0; p < LANES; p++) begin
       for (int m = 0; m < LANES; m++) begin
@@ -113,10 +112,27 @@ module ppu_bank_xbar import ppu_pkg::*; (
         syn_same_word[p][m] = syn_same_bank[p][m] && (syn_req_word[p] == syn_req_word[m]);
       end
     end
+    for (int b = 0; b < SYN_BANKS; b++) begin
+      syn_asked[b] = 1'b0;
+      syn_read_word[b] = '0;
+      for (int m = 0; m < LANES; m++) begin
+        syn_first[b][m] = syn_ask[m][b];
+        for (int p = 0; p < LANES; p++) begin
+          if (p != m && ahead[p][m] && syn_ask[p][b]) begin
+            syn_first[b][m] = 1'b0;
+          end
+        end
+        syn_asked[b] = syn_asked[b] || syn_ask[m][b];
+        if (syn_first[b][m]) begin
+          syn_read_word[b] = syn_read_word[b] | syn_req_word[m];
+        end
+      end
+      syn_read[b] = syn_asked[b] && !syn_hold && !syn_write[b];
+    end
     for (int m = 0; m < LANES; m++) begin
-      syn_win[m] = syn_ask[m];
+      syn_win[m] = syn_req_valid[m];
       for (int p = 0; p < LANES; p++) begin
-        if (p != m && ahead[p][m] && syn_ask[p] && syn_same_bank[p][m]) begin
+        if (p != m && ahead[p][m] && syn_same_bank[p][m]) begin
           syn_win[m] = 1'b0;
         end
       end
@@ -125,17 +141,7 @@ module ppu_bank_xbar import ppu_pkg::*; (
       syn_grant[l] = 1'b0;
       for (int m = 0; m < LANES; m++) begin
         if (syn_win[m] && syn_same_word[l][m]) begin
-          syn_grant[l] = syn_ask[l];
-        end
-      end
-    end
-    for (int b = 0; b < SYN_BANKS; b++) begin
-      syn_read[b] = 1'b0;
-      syn_read_word[b] = '0;
-      for (int m = 0; m < LANES; m++) begin
-        if (syn_win[m] && syn_req_bank[m][b]) begin
-          syn_read[b] = 1'b1;
-          syn_read_word[b] = syn_read_word[b] | syn_req_word[m];
+          syn_grant[l] = syn_open[l];
         end
       end
     end
@@ -143,13 +149,20 @@ module ppu_bank_xbar import ppu_pkg::*; (
 
   // RELIABILITY READ ARBITRATION
   // Lanes rarely meet on a reliability word, so these reads are not merged. Each bank then serves one
-  // lane a cycle, and its field is chosen here once for whichever lane reads it.
-  logic [LANES-1:0][LANES-1:0] rel_same_bank;
-  logic [REL_BANKS-1:0]        rel_read;
-  logic [REL_BANKS-1:0][7:0]   rel_read_addr;
-  logic [REL_BANKS-1:0][3:0]   rel_read_field;
+  // lane a cycle, and its field is chosen here once for whichever lane reads it. The bank side picks its
+  // lane from the requests of that bank alone, which keeps the lane matrix off the address path. As for
+  // the syndrome reads, a lane's bank select is zero while it has no request.
+  logic [LANES-1:0][LANES-1:0]     rel_same_bank;
+  logic [LANES-1:0][REL_BANKS-1:0] rel_ask;
+  logic [REL_BANKS-1:0][LANES-1:0] rel_first;      // the lane that a bank serves
+  logic [REL_BANKS-1:0]            rel_read;
+  logic [REL_BANKS-1:0][7:0]       rel_read_addr;
+  logic [REL_BANKS-1:0][3:0]       rel_read_field;
 
   always_comb begin
+    for (int m = 0; m < LANES; m++) begin
+      rel_ask[m] = rel_req_bank[m];
+    end
     for (int p = 0; p < LANES; p++) begin
       for (int m = 0; m < LANES; m++) begin
         rel_same_bank[p][m] = |(rel_req_bank[p] & rel_req_bank[m]);
@@ -158,7 +171,7 @@ module ppu_bank_xbar import ppu_pkg::*; (
     for (int m = 0; m < LANES; m++) begin
       rel_grant[m] = rel_req_valid[m];
       for (int p = 0; p < LANES; p++) begin
-        if (p != m && ahead[p][m] && rel_req_valid[p] && rel_same_bank[p][m]) begin
+        if (p != m && ahead[p][m] && rel_same_bank[p][m]) begin
           rel_grant[m] = 1'b0;
         end
       end
@@ -168,8 +181,14 @@ module ppu_bank_xbar import ppu_pkg::*; (
       rel_read_addr[b] = '0;
       rel_read_field[b] = '0;
       for (int m = 0; m < LANES; m++) begin
-        if (rel_grant[m] && rel_req_bank[m][b]) begin
-          rel_read[b] = 1'b1;
+        rel_first[b][m] = rel_ask[m][b];
+        for (int p = 0; p < LANES; p++) begin
+          if (p != m && ahead[p][m] && rel_ask[p][b]) begin
+            rel_first[b][m] = 1'b0;
+          end
+        end
+        rel_read[b] = rel_read[b] || rel_ask[m][b];
+        if (rel_first[b][m]) begin
           rel_read_addr[b] = rel_read_addr[b] | rel_req_addr[m];
           rel_read_field[b] = rel_read_field[b] | rel_req_field[m];
         end
@@ -194,7 +213,7 @@ module ppu_bank_xbar import ppu_pkg::*; (
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < SYN_BANKS; b++) begin
-      if (syn_read[b]) begin
+      if (syn_asked[b]) begin
         syn_rd_addr[b] <= syn_read_word[b];
       end
       if (syn_write[b]) begin
@@ -208,9 +227,35 @@ module ppu_bank_xbar import ppu_pkg::*; (
     end
   end
 
+  // LANE READ STAGE
+  // A lane read is registered once before it reaches the bank registers, so that the arbitration has a
+  // cycle of its own. A grant in cycle g has its field in rel_field in cycle g + 4.
+  logic [REL_BANKS-1:0]      lane_read;
+  logic [REL_BANKS-1:0][7:0] lane_read_addr;
+  logic [REL_BANKS-1:0][3:0] lane_read_field;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_read <= '0;
+    end else begin
+      lane_read <= rel_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < REL_BANKS; b++) begin
+      if (rel_read[b]) begin
+        lane_read_addr[b] <= rel_read_addr[b];
+        lane_read_field[b] <= rel_read_field[b];
+      end
+    end
+  end
+
   // RELIABILITY BANK REGISTERS
   // A flip writes back the word that its read left in rel_data, with the hard decision of one field
-  // inverted. The flip trial unit keeps that word in place until the write.
+  // inverted. The flip trial unit keeps that word in place until the write. Lanes read these banks only
+  // while they expand and flips come only in the trial phase, so a lane read shares the first select of
+  // the address with the flip write.
   logic [REL_BANKS-1:0][63:0] rel_data;
   logic [REL_BANKS-1:0][3:0]  field_sent;
   logic [REL_BANKS-1:0][3:0]  field_read;
@@ -223,7 +268,7 @@ module ppu_bank_xbar import ppu_pkg::*; (
 
   always_comb begin
     for (int b = 0; b < REL_BANKS; b++) begin
-      rel_read_any[b] = rel_read[b] || (flip_read && flip_read_bank[b]);
+      rel_read_any[b] = lane_read[b] || (flip_read && flip_read_bank[b]);
       rel_write_any[b] = flip_write && flip_write_bank[b];
       for (int f = 0; f < 12; f++) begin
         flip_mask[b][5 * f +: 5] = {flip_field[b][f], 4'd0};
@@ -250,15 +295,13 @@ module ppu_bank_xbar import ppu_pkg::*; (
           flip_field[b][f] <= (flip_write_field == 4'(f));
         end
       end
-      if (rel_write_any[b]) begin
-        rel_addr[b] <= flip_write_addr;
+      if (lane_read[b] || rel_write_any[b]) begin
+        rel_addr[b] <= lane_read[b] ? lane_read_addr[b] : flip_write_addr;
       end else if (flip_read && flip_read_bank[b]) begin
         rel_addr[b] <= flip_read_addr;
-      end else if (rel_read[b]) begin
-        rel_addr[b] <= rel_read_addr[b];
       end
-      if (rel_read[b]) begin
-        field_sent[b] <= rel_read_field[b];
+      if (lane_read[b]) begin
+        field_sent[b] <= lane_read_field[b];
       end
       field_read[b] <= field_sent[b];
       if (rel_rd_done[b]) begin
@@ -284,5 +327,59 @@ module ppu_bank_xbar import ppu_pkg::*; (
       rel_wdata[b] = {4'd0, rel_data[b][59:0] ^ flip_mask[b]};
     end
   end
+
+  // CHECKS
+  // The registers hold power-up values until the first reset, so the checks wait for it.
+`ifndef SYNTHESIS
+  logic        checks_armed = 1'b0;
+  logic        syn_bank_share;
+  int unsigned bank_share_hits = 0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // No read reaches a syndrome bank in the cycle after a hold. A read granted after a commit then meets
+  // its bank one edge after the commit's second write.
+  assert property (@(posedge clk) disable iff (reset || !checks_armed) syn_hold |=> (syn_rd_en == '0))
+    else $error("syndrome read enabled in the cycle after a hold");
+
+  for (genvar b = 0; b < REL_BANKS; b++) begin : g_rel_check
+    assert property (@(posedge clk) disable iff (reset || !checks_armed)
+        !(lane_read[b] && (rel_write_any[b] || (flip_read && flip_read_bank[b]))))
+      else $error("lane read and flip meet on reliability bank %0d", b);
+  end
+
+  for (genvar m = 0; m < LANES; m++) begin : g_select_check
+    assert property (@(posedge clk) disable iff (reset || !checks_armed)
+        !syn_req_valid[m] |-> (syn_req_bank[m] == '0))
+      else $error("lane %0d selects a syndrome bank without a request", m);
+    assert property (@(posedge clk) disable iff (reset || !checks_armed)
+        !rel_req_valid[m] |-> (rel_req_bank[m] == '0))
+      else $error("lane %0d selects a reliability bank without a request", m);
+  end
+
+  // BANK SHARE COVER
+  // Lane 0 is refused because lane 1 or 3 holds its bank, while lane 2 is granted the same word index in
+  // another bank. The bench simulator counts no cover property, so the hits are also counted here and
+  // printed when the simulation ends.
+  assign syn_bank_share = syn_req_valid[0] && !syn_grant[0] && syn_grant[2] && !syn_same_bank[0][2]
+                          && (syn_req_word[0] == syn_req_word[2])
+                          && ((syn_grant[1] && syn_same_bank[1][0]) || (syn_grant[3] && syn_same_bank[3][0]));
+
+  bank_share: cover property (@(posedge clk) disable iff (reset || !checks_armed) syn_bank_share);
+
+  always @(posedge clk) begin
+    if (checks_armed && !reset && syn_bank_share) begin
+      bank_share_hits <= bank_share_hits + 1;
+    end
+  end
+
+  final begin
+    $display("COVER bank_share %0d", bank_share_hits);
+  end
+`endif
 
 endmodule

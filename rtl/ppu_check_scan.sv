@@ -20,8 +20,31 @@ module ppu_check_scan import ppu_pkg::*; (
   localparam int FIFO_DEPTH = 5;
   localparam int SLOT_BITS = $clog2(MAX_UNSAT + 1);
 
+  // Bits set in a word, as flags for at least one, two and three, merged in a tree of halves so that no
+  // carry runs along the word.
+  function automatic logic [2:0] merge_ones(input logic [2:0] a, input logic [2:0] b);
+    return {a[2] | b[2] | (a[1] & b[0]) | (a[0] & b[1]), a[1] | b[1] | (a[0] & b[0]), a[0] | b[0]};
+  endfunction
+
+  function automatic logic [2:0] ones_at_least(input logic [15:0] word);
+    logic [2:0] node [16];
+    for (int i = 0; i < 16; i++) begin
+      node[i] = {2'b00, word[i]};
+    end
+    for (int width = 16; width > 1; width = width / 2) begin
+      for (int i = 0; i < width / 2; i++) begin
+        node[i] = merge_ones(node[2*i], node[2*i+1]);
+      end
+    end
+    return node[0];
+  endfunction
+
   function automatic logic at_most_one(input logic [15:0] word);
-    return (word & (word - 16'd1)) == 16'd0;
+    return !ones_at_least(word)[1];
+  endfunction
+
+  function automatic logic at_most_two(input logic [15:0] word);
+    return !ones_at_least(word)[2];
   endfunction
 
   // COUNT PASS
@@ -29,7 +52,7 @@ module ppu_check_scan import ppu_pkg::*; (
   logic       counting;
   logic [4:0] count_word;
   logic       count_issue;
-  logic [8:0] count_stage;     // marks the last word on its way to the offsets
+  logic [9:0] count_stage;     // marks the last word on its way to the offsets
 
   assign count_issue = counting;
 
@@ -39,7 +62,7 @@ module ppu_check_scan import ppu_pkg::*; (
       count_word <= '0;
       count_stage <= '0;
     end else begin
-      count_stage <= {count_stage[7:0], counting & (count_word == 5'd31)};
+      count_stage <= {count_stage[8:0], counting & (count_word == 5'd31)};
       if (start) begin
         counting <= 1'b1;
         count_word <= '0;
@@ -73,6 +96,9 @@ module ppu_check_scan import ppu_pkg::*; (
   logic [SYN_BANKS-1:0][31:0] data_place;    // the word counted in this cycle, one-hot
   logic [SYN_BANKS-1:0]       data_nonzero;
   logic [SYN_BANKS-1:0][15:0] data_word;
+  logic [SYN_BANKS-1:0]       wait_last;     // the word read has at most one bit set, from the count pass
+  logic [SYN_BANKS-1:0]       data_last;
+  logic [SYN_BANKS-1:0][31:0] word_last;     // per word, filled in the count pass
 
   assign syn_rd_en = read_count | read_list;
 
@@ -100,6 +126,7 @@ module ppu_check_scan import ppu_pkg::*; (
       read_written[r] <= written[r][count_word];
       wait_addr[r] <= syn_rd_addr[r];
       wait_written[r] <= read_written[r];
+      wait_last[r] <= word_last[r][syn_rd_addr[r]];
       data_addr[r] <= wait_addr[r];
       for (int i = 0; i < 32; i++) begin
         data_place[r][i] <= wait_count[r] && wait_addr[r] == 5'(i);
@@ -107,16 +134,19 @@ module ppu_check_scan import ppu_pkg::*; (
       if (wait_count[r] | wait_list[r]) begin
         data_word[r] <= syn_rd_data[r];
         data_nonzero[r] <= wait_written[r] & (|syn_rd_data[r]);
+        data_last[r] <= wait_last[r];
       end
     end
   end
 
   // TALLY
-  // A word not written in this sector counts as zero.
+  // A word not written in this sector counts as zero. The two halves of a word are counted and summed
+  // apart, and the two sums meet in the offset adders.
   logic [SYN_BANKS-1:0]       tally_valid;
-  logic [SYN_BANKS-1:0][4:0]  tally;
-  logic [SYN_BANKS-1:0][9:0]  row_count;
-  logic [SYN_BANKS-1:0][9:0]  row_total;     // row_count a cycle later, placed with the offset adders
+  logic [SYN_BANKS-1:0][3:0]  tally_low;
+  logic [SYN_BANKS-1:0][3:0]  tally_high;
+  logic [SYN_BANKS-1:0][8:0]  row_count_low;
+  logic [SYN_BANKS-1:0][8:0]  row_count_high;
   logic [SYN_BANKS-1:0][31:0] nonzero;
 
   always_ff @(posedge clk) begin
@@ -129,21 +159,24 @@ module ppu_check_scan import ppu_pkg::*; (
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < SYN_BANKS; r++) begin
-      tally[r] <= data_nonzero[r] ? 5'($countones(data_word[r])) : 5'd0;
+      tally_low[r] <= data_nonzero[r] ? 4'($countones(data_word[r][7:0])) : 4'd0;
+      tally_high[r] <= data_nonzero[r] ? 4'($countones(data_word[r][15:8])) : 4'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < SYN_BANKS; r++) begin
       if (start) begin
-        row_count[r] <= '0;
+        row_count_low[r] <= '0;
+        row_count_high[r] <= '0;
       end else if (tally_valid[r]) begin
-        row_count[r] <= row_count[r] + 10'(tally[r]);
+        row_count_low[r] <= row_count_low[r] + 9'(tally_low[r]);
+        row_count_high[r] <= row_count_high[r] + 9'(tally_high[r]);
       end
-      row_total[r] <= row_count[r];
       for (int i = 0; i < 32; i++) begin
         if (data_place[r][i]) begin
           nonzero[r][i] <= data_nonzero[r];
+          word_last[r][i] <= at_most_one(data_word[r]);
         end
       end
     end
@@ -151,13 +184,28 @@ module ppu_check_scan import ppu_pkg::*; (
 
   // OFFSETS
   // Row r's checks start at the sum of the counts of the rows below it. Offsets are kept to 7 bits,
-  // which is exact whenever the list is built.
-  logic [10:0] sum01;
-  logic [10:0] sum23;
-  logic [10:0] sum45;
-  logic [10:0] sum67;
-  logic [11:0] sum0123;
-  logic [11:0] sum4567;
+  // which is exact whenever the list is built. Every sum is held as its bits 6:0 and the multiple of
+  // 128 above them, and the carry out of bit 6 joins the upper part a stage later, so that no adder is
+  // wider than 7 bits. The total takes one stage more than the offsets.
+  logic [SYN_BANKS-1:0][7:0] row_low;      // bits 6:0 of the two half counts added, with their carry
+  logic [SYN_BANKS-1:0][2:0] row_high;     // bits 8:7 of the two half counts added
+  logic [7:0]  low01;
+  logic [7:0]  low23;
+  logic [7:0]  low45;
+  logic [7:0]  low67;
+  logic [3:0]  carry01;                    // upper parts of the rows and their carries
+  logic [3:0]  carry23;
+  logic [3:0]  carry45;
+  logic [3:0]  carry67;
+  logic [3:0]  high01;
+  logic [3:0]  high23;
+  logic [3:0]  high45;
+  logic [3:0]  high67;
+  logic [7:0]  low0123;
+  logic [7:0]  low4567;
+  logic [4:0]  high0123;
+  logic [4:0]  high4567;
+  logic [7:0]  low_total;
   logic [6:0]  count0;
   logic [6:0]  count2;
   logic [6:0]  count4;
@@ -169,28 +217,47 @@ module ppu_check_scan import ppu_pkg::*; (
   logic [12:0] total;
 
   always_ff @(posedge clk) begin
-    count0 <= row_total[0][6:0];
-    count2 <= row_total[2][6:0];
-    count4 <= row_total[4][6:0];
-    count6 <= row_total[6][6:0];
-    sum01 <= 11'(row_total[0]) + 11'(row_total[1]);
-    sum23 <= 11'(row_total[2]) + 11'(row_total[3]);
-    sum45 <= 11'(row_total[4]) + 11'(row_total[5]);
-    sum67 <= 11'(row_total[6]) + 11'(row_total[7]);
-    sum0123 <= 12'(sum01) + 12'(sum23);
-    sum4567 <= 12'(sum45) + 12'(sum67);
-    partial3 <= sum01[6:0] + count2;
-    partial45 <= sum45[6:0];
-    partial456 <= sum45[6:0] + count6;
-    total <= 13'(sum0123) + 13'(sum4567);
+    for (int r = 0; r < SYN_BANKS; r++) begin
+      row_low[r] <= 8'(row_count_low[r][6:0]) + 8'(row_count_high[r][6:0]);
+      row_high[r] <= 3'(row_count_low[r][8:7]) + 3'(row_count_high[r][8:7]);
+    end
+
+    count0 <= row_low[0][6:0];
+    count2 <= row_low[2][6:0];
+    count4 <= row_low[4][6:0];
+    count6 <= row_low[6][6:0];
+    low01 <= 8'(row_low[0][6:0]) + 8'(row_low[1][6:0]);
+    low23 <= 8'(row_low[2][6:0]) + 8'(row_low[3][6:0]);
+    low45 <= 8'(row_low[4][6:0]) + 8'(row_low[5][6:0]);
+    low67 <= 8'(row_low[6][6:0]) + 8'(row_low[7][6:0]);
+    carry01 <= 4'(row_high[0]) + 4'(row_high[1]) + 4'(row_low[0][7]) + 4'(row_low[1][7]);
+    carry23 <= 4'(row_high[2]) + 4'(row_high[3]) + 4'(row_low[2][7]) + 4'(row_low[3][7]);
+    carry45 <= 4'(row_high[4]) + 4'(row_high[5]) + 4'(row_low[4][7]) + 4'(row_low[5][7]);
+    carry67 <= 4'(row_high[6]) + 4'(row_high[7]) + 4'(row_low[6][7]) + 4'(row_low[7][7]);
+
+    low0123 <= 8'(low01[6:0]) + 8'(low23[6:0]);
+    low4567 <= 8'(low45[6:0]) + 8'(low67[6:0]);
+    high01 <= carry01 + 4'(low01[7]);
+    high23 <= carry23 + 4'(low23[7]);
+    high45 <= carry45 + 4'(low45[7]);
+    high67 <= carry67 + 4'(low67[7]);
+    partial3 <= low01[6:0] + count2;
+    partial45 <= low45[6:0];
+    partial456 <= low45[6:0] + count6;
+
+    high0123 <= 5'(high01) + 5'(high23) + 5'(low0123[7]);
+    high4567 <= 5'(high45) + 5'(high67) + 5'(low4567[7]);
+    low_total <= 8'(low0123[6:0]) + 8'(low4567[6:0]);
     row_offset[0] <= '0;
     row_offset[1] <= count0;
-    row_offset[2] <= sum01[6:0];
+    row_offset[2] <= low01[6:0];
     row_offset[3] <= partial3;
-    row_offset[4] <= sum0123[6:0];
-    row_offset[5] <= sum0123[6:0] + count4;
-    row_offset[6] <= sum0123[6:0] + partial45;
-    row_offset[7] <= sum0123[6:0] + partial456;
+    row_offset[4] <= low0123[6:0];
+    row_offset[5] <= low0123[6:0] + count4;
+    row_offset[6] <= low0123[6:0] + partial45;
+    row_offset[7] <= low0123[6:0] + partial456;
+
+    total <= {6'(high0123) + 6'(high4567) + 6'(low_total[7]), low_total[6:0]};
   end
 
   // DECISION
@@ -199,13 +266,13 @@ module ppu_check_scan import ppu_pkg::*; (
   logic [SYN_BANKS-1:0] row_decide;
   logic                 list_fits;
 
-  assign decide = count_stage[8];
+  assign decide = count_stage[9];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       row_decide <= '0;
     end else begin
-      row_decide <= {SYN_BANKS{count_stage[7]}};
+      row_decide <= {SYN_BANKS{count_stage[8]}};
     end
   end
 
@@ -236,12 +303,15 @@ module ppu_check_scan import ppu_pkg::*; (
 
   for (genvar r = 0; r < SYN_BANKS; r++) begin : g_row
     logic [31:0]                  pending;
+    logic [31:0]                  pending_below;  // bit i: some word below i is pending
+    logic [31:0]                  next_place;     // lowest pending word, one-hot
     logic [4:0]                   next_word;
     logic [2:0]                   inflight;
     logic [FIFO_DEPTH-1:0]        fifo_valid;
     logic [FIFO_DEPTH-1:0][4:0]   fifo_addr;
     logic [FIFO_DEPTH-1:0][15:0]  fifo_word;
     logic [2:0]                   fifo_count;
+    logic [FIFO_DEPTH-1:1]        fifo_last;     // at most one bit set, head_last for entry 0
     logic [3:0]                   low_bit;
     logic [15:0]                  rest;
     logic                         pop;
@@ -250,13 +320,20 @@ module ppu_check_scan import ppu_pkg::*; (
     logic                         head_last;     // the head word has at most one bit left
     logic [SLOT_BITS-1:0]         slot;
 
+    // NEXT WORD
+    // A prefix OR in five steps finds the lowest pending word, instead of a priority chain along the
+    // 32 words.
     always_comb begin
-      next_word = '0;
-      for (int i = 31; i >= 0; i--) begin
-        if (pending[i]) begin
-          next_word = 5'(i);
-        end
+      pending_below = {pending[30:0], 1'b0};
+      for (int step = 1; step < 32; step = step * 2) begin
+        pending_below = pending_below | (pending_below << step);
       end
+      next_place = pending & ~pending_below;
+      next_word[4] = |(next_place & 32'hFFFF_0000);
+      next_word[3] = |(next_place & 32'hFF00_FF00);
+      next_word[2] = |(next_place & 32'hF0F0_F0F0);
+      next_word[1] = |(next_place & 32'hCCCC_CCCC);
+      next_word[0] = |(next_place & 32'hAAAA_AAAA);
     end
 
     always_comb begin
@@ -283,7 +360,7 @@ module ppu_check_scan import ppu_pkg::*; (
       if (row_decide[r]) begin
         pending <= nonzero[r];
       end else if (list_issue[r]) begin
-        pending[next_word] <= 1'b0;
+        pending <= pending & pending_below;
       end
     end
 
@@ -329,17 +406,29 @@ module ppu_check_scan import ppu_pkg::*; (
           fifo_word[i] <= data_word[r];
         end
       end
+      for (int i = 1; i < FIFO_DEPTH - 1; i++) begin
+        if (pop) begin
+          fifo_last[i] <= fifo_last[i + 1];
+        end
+      end
+      for (int i = 1; i < FIFO_DEPTH; i++) begin
+        if (push && push_place[i]) begin
+          fifo_last[i] <= data_last[r];
+        end
+      end
     end
 
     // HEAD WORD MARK
-    // Follows every write of fifo_word[0], so that a pop needs no compare of the head word.
+    // Follows every write of fifo_word[0], so that a pop needs no compare of the head word. A word
+    // enters with the mark of the count pass. After a grant the head keeps all but its lowest bit,
+    // which leaves at most one bit exactly when the word had at most two.
     always_ff @(posedge clk) begin
       if (push && push_place[0]) begin
-        head_last <= at_most_one(data_word[r]);
+        head_last <= data_last[r];
       end else if (grant[r] && !pop) begin
-        head_last <= at_most_one(rest);
+        head_last <= at_most_two(fifo_word[0]);
       end else if (pop) begin
-        head_last <= at_most_one(fifo_word[1]);
+        head_last <= fifo_last[1];
       end
     end
 

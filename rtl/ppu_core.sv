@@ -110,6 +110,20 @@ module ppu_core import ppu_pkg::*; (
   logic [SYN_BANKS-1:0][31:0] written;
   logic                       build_idle;
 
+  // GATE RESETS
+  // Each unit gate takes the reset through a register of its own, since the reset net arrives too
+  // late for a gate near the clock root. The gates open and close one cycle after the reset, which the
+  // minimum reset length allows for.
+  logic work_gate_reset;
+  logic build_gate_reset;
+  logic scan_gate_reset;
+
+  always_ff @(posedge clk) begin
+    work_gate_reset <= reset;
+    build_gate_reset <= reset;
+    scan_gate_reset <= reset;
+  end
+
   // WORK CLOCK
   // The processing unit is idle while the memory test runs, so its clock is stopped then, to keep the
   // test below the trial phase's power.
@@ -118,7 +132,7 @@ module ppu_core import ppu_pkg::*; (
   ppu_clock_gate u_work_clock_gate (
     .clk         (clk),
     .enable      (~mbist_active),
-    .reset       (reset),
+    .reset       (work_gate_reset),
     .test_enable (gate_test),
     .gated_clk   (work_clk)
   );
@@ -127,15 +141,30 @@ module ppu_core import ppu_pkg::*; (
   // The syndrome builder runs from the sector's acceptance until the load has closed and its own
   // pipeline, queues and column fetch are empty.
   logic build_clk;
+  logic build_start;       // the sector was accepted in the last cycle
   logic build_quiet;
+  logic build_active;      // accepted, loading or not quiet in the last cycle
   logic build_enable;
 
-  assign build_enable = accept | load_open | ~build_quiet;
+  // The enable comes straight from a register, because the gate stands near the clock root. The
+  // builder therefore starts a cycle after the accept, so that every cycle with work follows one that
+  // accepted, loaded or had work. The gate closes one cycle after the builder is quiet.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      build_start <= 1'b0;
+      build_active <= 1'b0;
+    end else begin
+      build_start <= accept;
+      build_active <= accept | load_open | ~build_quiet;
+    end
+  end
+
+  assign build_enable = build_active;
 
   ppu_clock_gate u_build_clock_gate (
     .clk         (clk),
     .enable      (build_enable),
-    .reset       (reset),
+    .reset       (build_gate_reset),
     .test_enable (gate_test),
     .gated_clk   (build_clk)
   );
@@ -144,7 +173,7 @@ module ppu_core import ppu_pkg::*; (
     .clk         (build_clk),
     .reset       (reset),
     .reset_early      (reset_early),
-    .load_start  (accept),
+    .load_start  (build_start),
     .beat_valid  (beat_valid),
     .beat_hard   (beat_hard),
     .col_en      (build_col_en),
@@ -171,16 +200,26 @@ module ppu_core import ppu_pkg::*; (
   logic                            scan_busy;
 
   // SCAN CLOCK
-  // The check scanner runs from its start until its done pulse has cleared.
+  // The check scanner runs from its start until its done pulse has cleared. It is busy only in a cycle
+  // after a start or a busy cycle, so the registered scan_active covers all but the start.
   logic scan_clk;
+  logic scan_active;       // started or busy in the last cycle
   logic scan_enable;
 
-  assign scan_enable = scan_start | scan_busy;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scan_active <= 1'b0;
+    end else begin
+      scan_active <= scan_start | scan_busy;
+    end
+  end
+
+  assign scan_enable = scan_start | scan_active;
 
   ppu_clock_gate u_scan_clock_gate (
     .clk         (clk),
     .enable      (scan_enable),
-    .reset       (reset),
+    .reset       (scan_gate_reset),
     .test_enable (gate_test),
     .gated_clk   (scan_clk)
   );
@@ -210,6 +249,13 @@ module ppu_core import ppu_pkg::*; (
     else $error("check scanner clock open during the load");
   assert property (@(posedge clk) disable iff (reset_early) mbist_active |-> !(build_enable | scan_enable))
     else $error("syndrome builder or check scanner clock open during the memory test");
+
+  // Each registered enable must cover every cycle in which its unit has work.
+  assert property (@(posedge clk) disable iff (reset_early)
+                   (build_start | load_open | ~build_quiet) |-> build_enable)
+    else $error("syndrome builder clock closed in a cycle with work");
+  assert property (@(posedge clk) disable iff (reset_early) (scan_start | scan_busy) |-> scan_enable)
+    else $error("check scanner clock closed in a cycle with work");
 
   // PROCESSING
   logic                       proc_start;

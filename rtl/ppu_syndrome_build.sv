@@ -26,7 +26,7 @@ module ppu_syndrome_build import ppu_pkg::*; (
 );
 
   localparam int QUEUE_DEPTH = 4;
-  localparam int DELAY = 3;
+  localparam int DELAY = 4;         // load_start arrives with the first beat
 
   // COLUMN TABLE FETCH
   // Column c and c+1 are held decoded per row: present, and the check of offset 0, (-shift) mod 512.

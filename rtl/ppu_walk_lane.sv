@@ -135,6 +135,9 @@ module ppu_walk_lane import ppu_pkg::*; #(
   // LOCATION PIPELINE
   // The variable's code bit n = 512c + k sits at address n / 144, bank (n / 12) % 12, field n % 12.
   // With 512c = 144 base_addr + base_rem, the lane only divides x = base_rem + k (below 655).
+  // With x = 64h + 4l + x[1:0] and t = h + l, x / 12 = (16h + l) / 3 = 5h + t / 3, since 15h is a
+  // multiple of 3, and x % 12 = 4 (t % 3) + x[1:0]. 5h is split into 144s and 12s ahead, and the 12s
+  // plus t / 3 stay below 24, so one carry gives the group and the bank.
   logic          s1_valid;
   logic          s2_valid;
   logic          s3_valid;
@@ -145,35 +148,24 @@ module ppu_walk_lane import ppu_pkg::*; #(
   logic [SW-1:0] s4_slot;
   logic [8:0]    s1_offset;
   logic [9:0]    s2_sum;
-  logic [9:0]    s3_sum;
-  logic [5:0]    s3_quotient;
+  logic [3:0]    s3_field;
+  logic [3:0]    s3_third;        // t / 3
+  logic [2:0]    s3_fold_group;   // 5h / 12
+  logic [3:0]    s3_fold_bank;    // 5h % 12
   logic [3:0]    s4_field;
   logic [3:0]    s4_bank;
   logic [2:0]    s4_group;
-  logic [5:0]    quotient;
-  logic [2:0]    group;
-  logic [3:0]    field;
-  logic [3:0]    bank;
+  logic [4:0]    fold;            // t
+  logic [1:0]    fold_rest;       // t % 3, from h % 3 and l % 3 without the adder
+  logic [5:0]    fold_five;       // 5h
+  logic [4:0]    bank_sum;
+  logic          bank_carry;
 
-  // x / 12 is (x / 4) / 3, and y * 171 / 512 equals y / 3 for every y below 256.
-  assign quotient = 6'((15'(s2_sum[9:2]) * 15'd171) >> 9);
-  assign field = 4'(s3_sum - 10'(s3_quotient) * 10'd12);
-
-  always_comb begin
-    if (s3_quotient >= 6'd48) begin
-      group = 3'd4;
-    end else if (s3_quotient >= 6'd36) begin
-      group = 3'd3;
-    end else if (s3_quotient >= 6'd24) begin
-      group = 3'd2;
-    end else if (s3_quotient >= 6'd12) begin
-      group = 3'd1;
-    end else begin
-      group = 3'd0;
-    end
-  end
-
-  assign bank = 4'(s3_quotient - 6'(group) * 6'd12);
+  assign fold = 5'(s2_sum[9:6]) + 5'(s2_sum[5:2]);
+  assign fold_rest = 2'((3'(s2_sum[9:6] % 4'd3) + 3'(s2_sum[5:2] % 4'd3)) % 3'd3);
+  assign fold_five = 6'(s2_sum[9:6]) * 6'd5;
+  assign bank_sum = 5'(s3_fold_bank) + 5'(s3_third);
+  assign bank_carry = bank_sum >= 5'd12;
 
   always_ff @(posedge clk) begin
     if (reset || clear) begin
@@ -195,12 +187,14 @@ module ppu_walk_lane import ppu_pkg::*; #(
     s2_slot <= s1_slot;
     s2_sum <= 10'(s1_offset) + 10'(base_rem);
     s3_slot <= s2_slot;
-    s3_sum <= s2_sum;
-    s3_quotient <= quotient;
+    s3_field <= {fold_rest, s2_sum[1:0]};
+    s3_third <= 4'(fold / 5'd3);
+    s3_fold_group <= 3'(fold_five / 6'd12);
+    s3_fold_bank <= 4'(fold_five % 6'd12);
     s4_slot <= s3_slot;
-    s4_field <= field;
-    s4_bank <= bank;
-    s4_group <= group;
+    s4_field <= s3_field;
+    s4_bank <= bank_carry ? 4'(bank_sum - 5'd12) : 4'(bank_sum);
+    s4_group <= s3_fold_group + 3'(bank_carry);
   end
 
   // SYNDROME REQUEST SOURCES
@@ -211,7 +205,6 @@ module ppu_walk_lane import ppu_pkg::*; #(
   logic [3:0]      ptr_rest;
   logic            expand_next;
   logic            expand_pass;
-  logic [11:0]     ptr_check;
 
   always_comb begin
     ptr_todo = slot_todo[syn_ptr];
@@ -223,7 +216,6 @@ module ppu_walk_lane import ppu_pkg::*; #(
     end
     ptr_rest = ptr_todo;
     ptr_rest[ptr_entry] = 1'b0;
-    ptr_check = slot_checks[syn_ptr][12 * ptr_entry +: 12];
     expand_next = !trial_mode && slot_busy[syn_ptr] && slot_fresh[syn_ptr] && (ptr_todo != 4'd0);
   end
 
@@ -275,55 +267,155 @@ module ppu_walk_lane import ppu_pkg::*; #(
     trial_next = trial_mode && (trial_todo != '0);
   end
 
+  // SYNDROME REQUEST PICK
+  // A pick is a one-hot select of the slot entry that holds its check, with the fixed part of its tag.
+  // Entry e of slot s is select bit 4s + e, so that in trial mode the entry of row r and candidate b is
+  // bit 2r + b. Up to two picks wait ahead of the head. A new pick is taken only while at most one
+  // waits, so the todo bits and the slot pointer never wait for this cycle's grant.
+  localparam int PICKS = 4 * SLOTS;
+  localparam int PE = 1 + PICKS + 5 + 2;             // {trial, select, tag bits 10:6, cover}
+
+  logic                  syn_next;
+  logic                  syn_load;
+  logic [3:0]            ptr_first;
+  logic [2*ROWS-1:0]     trial_first;
+  logic [PICKS-1:0]      next_hot;
+  logic [4:0]            next_prefix;
+  logic [1:0]            next_cover;
+  logic [PE-1:0]         next_pick;
+  logic [1:0]            syn_pick_valid;
+  logic [1:0][PE-1:0]    syn_pick;
+  logic [1:0]            syn_pick_trial;
+  logic [1:0][PICKS-1:0] syn_pick_hot;
+  logic [1:0][4:0]       syn_pick_prefix;
+  logic [1:0][1:0]       syn_pick_cover;
+  logic [PE-1:0]         pick_granted;       // entry 0 after a grant in this cycle
+  logic [PE-1:0]         pick_held;          // entry 0 without one
+  logic [1:0]            valid_granted;
+  logic [1:0]            valid_held;
+  logic                  syn_head_valid;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      ptr_first[e] = ptr_todo[e] && ((ptr_todo & ((4'd1 << e) - 4'd1)) == 4'd0);
+    end
+    for (int i = 0; i < 2 * ROWS; i++) begin
+      trial_first[i] = trial_todo[i] && ((trial_todo & ((16'd1 << i) - 16'd1)) == '0);
+    end
+    next_hot = '0;
+    next_cover = '0;
+    if (trial_mode) begin
+      next_hot[2*ROWS-1:0] = trial_first;
+      next_prefix = {trial_row, 2'd0};
+      for (int r = 0; r < ROWS; r++) begin
+        next_cover[1] = next_cover[1] || trial_first[2 * r];
+        next_cover[0] = next_cover[0] || trial_first[2 * r + 1] || (trial_first[2 * r] && tb_active[r] && t_same[r]);
+      end
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (int'(syn_ptr) == i) begin
+          next_hot[4 * i +: 4] = ptr_first;
+        end
+      end
+      next_prefix = {3'(syn_ptr), ptr_entry};
+    end
+  end
+
+  assign syn_next = trial_mode ? trial_next : expand_next;
+  assign syn_load = syn_next && !syn_pick_valid[1];
+  assign next_pick = {trial_mode, next_hot, next_prefix, next_cover};
+
+  for (genvar k = 0; k < 2; k++) begin : g_pick
+    assign syn_pick_trial[k] = syn_pick[k][PE-1];
+    assign syn_pick_hot[k] = syn_pick[k][PE-2 -: PICKS];
+    assign syn_pick_prefix[k] = syn_pick[k][6:2];
+    assign syn_pick_cover[k] = syn_pick[k][1:0];
+  end
+
+  // Both outcomes of this cycle's grant are formed from registers, and the grant only chooses between
+  // them. A grant takes the head, and entry 0 moves into it. Without one, entry 0 moves only into an
+  // empty head.
+  always_comb begin
+    pick_granted = syn_pick_valid[1] ? syn_pick[1] : next_pick;
+    valid_granted = {1'b0, syn_pick_valid[1] || syn_load};
+    if (syn_pick_valid[0] && !syn_head_valid) begin
+      pick_held = pick_granted;
+      valid_held = valid_granted;
+    end else begin
+      pick_held = syn_pick_valid[0] ? syn_pick[0] : next_pick;
+      valid_held = {syn_pick_valid[1] || (syn_pick_valid[0] && syn_load), syn_pick_valid[0] || syn_load};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || clear || trial_flush) begin
+      syn_pick_valid <= '0;
+    end else begin
+      syn_pick_valid <= syn_grant ? valid_granted : valid_held;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    syn_pick[0] <= syn_grant ? pick_granted : pick_held;
+    if (!syn_pick_valid[1]) begin
+      syn_pick[1] <= next_pick;
+    end
+  end
+
   // SYNDROME REQUEST HEAD
   // Tag: {slot or row[2:0], entry[1:0], bit[3:0], cover a, cover b}
-  logic                 syn_head_valid;
+  // The head reloads whenever it is empty or granted, and its bank select is zero while it is empty, so
+  // that the crossbar needs no valid term ahead of its bank compares.
   logic [SYN_BANKS-1:0] syn_head_bank;
   logic [4:0]           syn_head_word;
   logic [10:0]          syn_head_tag;
   logic [2:0]           syn_head_row;
-  logic                 syn_next;
+  logic [11:0]          syn_pick_check;
   logic [SYN_BANKS-1:0] syn_next_bank;
   logic [4:0]           syn_next_word;
   logic [10:0]          syn_next_tag;
   logic [2:0]           syn_next_row;
-  logic                 syn_load;
   logic                 syn_granted;
 
   always_comb begin
-    syn_next_bank = '0;
-    if (trial_mode) begin
-      syn_next = trial_next;
-      syn_next_row = trial_row;
-      syn_next_bank[trial_row] = 1'b1;
-      syn_next_word = trial_is_b ? tb_check[trial_row][8:4] : ta_check[trial_row][8:4];
-      syn_next_tag = {trial_row, 2'd0, 4'd0, !trial_is_b,
-                      trial_is_b || (tb_active[trial_row] && t_same[trial_row])};
+    syn_pick_check = '0;
+    for (int i = 0; i < PICKS; i++) begin
+      if (syn_pick_hot[0][i]) begin
+        syn_pick_check = syn_pick_check | slot_checks[i / 4][12 * (i % 4) +: 12];
+      end
+    end
+    syn_next_word = syn_pick_check[8:4];
+    if (syn_pick_trial[0]) begin
+      syn_next_row = syn_pick_prefix[0][4:2];
+      syn_next_tag = {syn_pick_prefix[0], 4'd0, syn_pick_cover[0]};
     end else begin
-      syn_next = expand_next;
-      syn_next_row = ptr_check[11:9];
-      syn_next_bank[ptr_check[11:9]] = 1'b1;
-      syn_next_word = ptr_check[8:4];
-      syn_next_tag = {3'(syn_ptr), ptr_entry, ptr_check[3:0], 2'd0};
+      syn_next_row = syn_pick_check[11:9];
+      syn_next_tag = {syn_pick_prefix[0], syn_pick_check[3:0], 2'd0};
+    end
+    syn_next_bank = '0;
+    if (syn_pick_valid[0]) begin
+      syn_next_bank[syn_next_row] = 1'b1;
     end
   end
 
   assign syn_granted = syn_head_valid && syn_grant;
-  assign syn_load = syn_next && (!syn_head_valid || syn_grant);
 
+  // As for the picks, the grant only chooses between the next request and the one held.
   always_ff @(posedge clk) begin
     if (reset || clear || trial_flush) begin
       syn_head_valid <= 1'b0;
-    end else if (syn_load) begin
-      syn_head_valid <= 1'b1;
+      syn_head_bank <= '0;
     end else if (syn_grant) begin
-      syn_head_valid <= 1'b0;
+      syn_head_valid <= syn_pick_valid[0];
+      syn_head_bank <= syn_next_bank;
+    end else if (!syn_head_valid) begin
+      syn_head_valid <= syn_pick_valid[0];
+      syn_head_bank <= syn_next_bank;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (syn_load) begin
-      syn_head_bank <= syn_next_bank;
+    if (syn_grant || !syn_head_valid) begin
       syn_head_word <= syn_next_word;
       syn_head_tag <= syn_next_tag;
       syn_head_row <= syn_next_row;
@@ -438,9 +530,19 @@ module ppu_walk_lane import ppu_pkg::*; #(
     end
   end
 
+  // The bank select is zero while the head is empty, as for the syndrome head.
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      rel_head_bank <= '0;
+    end else if (rel_load) begin
+      rel_head_bank <= rel_next_bank;
+    end else if (rel_grant) begin
+      rel_head_bank <= '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rel_load) begin
-      rel_head_bank <= rel_next_bank;
       rel_head_index <= rel_next_loc[7:4];
       rel_head_addr <= rel_next_loc[15:8];
       rel_head_slot <= rel_ptr;
@@ -454,9 +556,10 @@ module ppu_walk_lane import ppu_pkg::*; #(
   assign rel_req_field = rel_head_field;
 
   // RELIABILITY RESPONSES
-  logic [2:0]                  rel_track_valid;
-  logic [2:0][3:0]             rel_track_bank;
-  logic [2:0][SW-1:0]          rel_track_slot;
+  // A grant in cycle g has its field in rel_field in cycle g + 4.
+  logic [3:0]                  rel_track_valid;
+  logic [3:0][3:0]             rel_track_bank;
+  logic [3:0][SW-1:0]          rel_track_slot;
   logic                        rel_resp_valid;
   logic [SW-1:0]               rel_resp_slot;
   logic [3:0]                  rel_resp_value;
@@ -465,7 +568,7 @@ module ppu_walk_lane import ppu_pkg::*; #(
   always_comb begin
     rel_pick = '0;
     for (int b = 0; b < REL_BANKS; b++) begin
-      if (rel_track_bank[2] == 4'(b)) begin
+      if (rel_track_bank[3] == 4'(b)) begin
         rel_pick = rel_pick | rel_field[b];
       end
     end
@@ -476,33 +579,66 @@ module ppu_walk_lane import ppu_pkg::*; #(
       rel_track_valid <= '0;
       rel_resp_valid <= 1'b0;
     end else begin
-      rel_track_valid <= {rel_track_valid[1:0], rel_granted};
-      rel_resp_valid <= rel_track_valid[2];
+      rel_track_valid <= {rel_track_valid[2:0], rel_granted};
+      rel_resp_valid <= rel_track_valid[3];
     end
   end
 
   always_ff @(posedge clk) begin
     rel_track_bank[0] <= rel_head_index;
     rel_track_slot[0] <= rel_head_slot;
-    rel_track_bank[2:1] <= rel_track_bank[1:0];
-    rel_track_slot[2:1] <= rel_track_slot[1:0];
-    rel_resp_slot <= rel_track_slot[2];
+    rel_track_bank[3:1] <= rel_track_bank[2:0];
+    rel_track_slot[3:1] <= rel_track_slot[2:0];
+    rel_resp_slot <= rel_track_slot[3];
     rel_resp_value <= rel_pick;
   end
 
   // CANDIDATE COMPLETION
-  // A candidate is offered from its slot, which stays busy until the ranker takes it.
-  logic          oldest_done;
-  logic [21:0]   oldest_key;
-  logic          oldest_weak;
-  logic          complete;
-  logic [SW-1:0] cand_slot;
+  // A candidate is offered from its slot, which stays busy until the ranker takes it. Every slot is
+  // judged against the threshold at once, so that a weak oldest slot frees itself without a select of
+  // its key.
+  // The lane judges against the threshold of the cycle before, and the location part of each key is
+  // compared a cycle ahead, since a done slot's location has not changed for several cycles. The
+  // threshold only rises within a sector, so a late one can pass a weak candidate to the ranker, which
+  // drops it, but never drops a strong one.
+  logic             weak_valid;
+  logic [21:0]      weak_key;
+  logic [SLOTS-1:0] slot_low_weak;  // location part at or below the threshold of the cycle before
+  logic [SLOTS-1:0] slot_done;
+  logic [SLOTS-1:0] slot_weak;
+  logic [SLOTS-1:0] slot_drop;      // oldest, done and weak
+  logic [5:0]       slot_high;
+  logic             oldest_done;
+  logic             oldest_weak;
+  logic             complete;
+  logic [SW-1:0]    cand_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      weak_valid <= 1'b0;
+    end else begin
+      weak_valid <= threshold_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    weak_key <= threshold_key;
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_low_weak[i] <= (~slot_loc[i] <= threshold_key[15:0]);
+    end
+  end
 
   always_comb begin
-    oldest_done = slot_busy[oldest] && slot_located[oldest] && !slot_fresh[oldest] && !cand_held[oldest]
-                  && !slot_rel_wait[oldest] && (slot_wait[oldest] == 4'd0);
-    oldest_key = {slot_degree[oldest], ~slot_rel[oldest], ~slot_loc[oldest]};
-    oldest_weak = threshold_valid && (oldest_key <= threshold_key);
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_done[i] = slot_busy[i] && slot_located[i] && !slot_fresh[i] && !cand_held[i] && !slot_rel_wait[i]
+                     && (slot_wait[i] == 4'd0);
+      slot_high = {slot_degree[i], ~slot_rel[i]};
+      slot_weak[i] = weak_valid && ((slot_high < weak_key[21:16])
+                                    || ((slot_high == weak_key[21:16]) && slot_low_weak[i]));
+      slot_drop[i] = (int'(oldest) == i) && slot_done[i] && slot_weak[i];
+    end
+    oldest_done = slot_done[oldest];
+    oldest_weak = slot_weak[oldest];
     complete = oldest_done && (oldest_weak || !cand_valid);
   end
 
@@ -571,8 +707,10 @@ module ppu_walk_lane import ppu_pkg::*; #(
         slot_located[s4_slot] <= 1'b1;
         slot_rel_todo[s4_slot] <= 1'b1;
       end
-      if (complete && oldest_weak) begin
-        slot_busy[oldest] <= 1'b0;
+      for (int i = 0; i < SLOTS; i++) begin
+        if (slot_drop[i]) begin
+          slot_busy[i] <= 1'b0;
+        end
       end
       if (complete && !oldest_weak) begin
         cand_held[oldest] <= 1'b1;
@@ -763,7 +901,7 @@ module ppu_walk_lane import ppu_pkg::*; #(
   // TRIAL RESULT
   // The sum is taken from registers only: the unsatisfied flags of the toggled checks, registered from
   // the next state, and the count of toggled checks. Both settle two cycles after a load. A read
-  // returns five cycles after the load at the earliest, so a result in those two cycles belongs to a
+  // returns six cycles after the load at the earliest, so a result in those two cycles belongs to a
   // trial that toggles no check, and it is zero.
   logic [1:0]      loaded;
   logic [3:0]      active_low;
@@ -836,8 +974,43 @@ module ppu_walk_lane import ppu_pkg::*; #(
 
   // IDLE
   assign idle = (slot_busy == '0) && !s1_valid && !s2_valid && !s3_valid && !s4_valid
-                && !cand_valid && !syn_head_valid && !rel_head_valid
+                && !cand_valid && (syn_pick_valid == '0) && !syn_head_valid && !rel_head_valid
                 && (syn_track_valid == '0) && (rel_track_valid == '0)
                 && !syn_resp_valid && !rel_resp_valid;
+
+  // CHECKS
+  // The registers hold power-up values until the first reset, so the checks wait for it.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // The late threshold may only lag, and the location of a done slot was already there a cycle before.
+  assert property (@(posedge clk) disable iff (reset || !checks_armed)
+      (weak_valid && threshold_valid) |-> (threshold_key >= weak_key))
+    else $error("ranker threshold fell within a sector");
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot_check
+    assert property (@(posedge clk) disable iff (reset || !checks_armed) slot_done[i] |-> $stable(slot_loc[i]))
+      else $error("slot %0d is done with a location that changed", i);
+  end
+
+  // A waiting pick reads its check when it enters the head, so its slot must keep that check: an
+  // expansion slot stays busy, and no trial is loaded over waiting picks.
+  for (genvar i = 0; i < PICKS; i++) begin : g_pick_check
+    for (genvar k = 0; k < 2; k++) begin : g_entry
+      assert property (@(posedge clk) disable iff (reset || !checks_armed)
+          (syn_pick_valid[k] && !syn_pick_trial[k] && syn_pick_hot[k][i]) |-> slot_busy[i / 4])
+        else $error("pick %0d waits on slot %0d, which is free", k, i / 4);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !checks_armed) trial_load |-> (syn_pick_valid == '0))
+    else $error("trial loaded over waiting picks");
+`endif
 
 endmodule
