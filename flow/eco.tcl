@@ -22,7 +22,7 @@ if {![info exists ::env(FLOW_HOOKS)]} {
     error "FLOW_HOOKS is not set: no repair of the routed design"
 }
 source $::env(FLOW_HOOKS)
-flow_repair_routed $platform/rcx_patterns.rules 0.0 $hold_margin $route_time_limit
+flow_repair_routed $platform/rcx_patterns.rules $route_setup_margin $hold_margin $route_time_limit
 flow_finish_route
 
 write_db build/flow/6_3_eco.odb

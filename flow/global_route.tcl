@@ -31,7 +31,7 @@ puts [format "First global route: setup WNS %.1f ps" $best_slack]
 for {set round 1} {$round <= $repair_rounds} {incr round} {
     flow_trial_begin
     global_route -start_incremental -allow_congestion
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin $route_setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental -allow_congestion

@@ -81,6 +81,9 @@ set cts_setup_margin 5.0            ;# ps
 set hold_margin 10.0                ;# ps, at FF
 
 # ROUTE
+# The repairs after global and detailed routing aim this far past zero, since each stops at its margin and
+# the sign-off timing of a routed layout has differed from the flow's by up to 3 ps.
+set route_setup_margin 10.0        ;# ps
 set route_setup_limit 36.0          ;# ps, worst setup miss that still goes on to detailed routing
 # A measuring run may route a layout that misses by more, with ROUTE_SETUP_LIMIT in the environment.
 if {[info exists ::env(ROUTE_SETUP_LIMIT)]} {
