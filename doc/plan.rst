@@ -164,6 +164,41 @@ checks of the variable. Reads of one syndrome word by several lanes merge into
 one access. A lane keeps the variable's 4 check addresses with its score, and
 the ranker stores them with the candidate.
 
+From release 2.0 the request path is registered at both ends, for 1.6 GHz:
+
+* Each lane picks its next syndrome request (a one-hot select of the slot
+  entry that holds the check, with the fixed part of its tag) and queues up to
+  two picks ahead of its request head. A new pick is taken only while at most
+  one waits, so the todo bits and the slot pointer never depend on this
+  cycle's grant. The grant only chooses between the head's next state after a
+  grant and without one, both formed from registers. A waiting pick reads its
+  check when it enters the head, so its slot stays busy and no trial is loaded
+  over waiting picks.
+* A lane's bank select is zero while it has no request, so the crossbar needs
+  no valid term ahead of its bank compares. The bank addresses follow the
+  requests alone. The hold after a commit and an undo's write only gate the
+  grants and the read enables, and a bank that an undo writes takes no read in
+  that cycle.
+* A reliability read is registered once in the crossbar before it reaches the
+  bank registers, so a grant in cycle ``g`` has its field in cycle ``g + 4``
+  (``g + 3`` in 1.2). The bank side picks its lane from the requests of that
+  bank alone. Lane reads come only in expansion and flips only in the trial
+  phase, so a lane read shares the address register's first select with the
+  flip write, and an assertion holds that they never meet on a bank.
+* The score's division by 12 is folded into parts that one carry joins.
+* A lane judges its oldest done slot against the ranker's threshold of the
+  cycle before. The threshold only rises within a sector, so a late threshold
+  can pass a weak candidate to the ranker, which drops it, but never drops a
+  strong one. The ranked list is therefore unchanged.
+
+Processing with 64 checks takes 3,365 cycles against 3,253 in release 1.2: 2
+more in the builder and the check scan, the rest in expansion. The commit loop is
+unchanged: in the cycle after a commit the broadcast and the first syndrome
+write take place with reads held, the second write follows with reads held,
+and the first read granted after that meets its bank one edge after the second
+write, within 5 cycles of the commit. An assertion in the crossbar holds that no
+read reaches a syndrome bank in the cycle after a hold.
+
 Trial order
 ^^^^^^^^^^^
 
