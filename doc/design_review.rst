@@ -11,6 +11,9 @@ to S7. The clock gates of release 1.1 had a review of their own, by the same
 method on the requirements and the specification alone, which added rows S8 to
 S10. The control register of release 1.2 was reviewed the same way, on the
 requirements and the changed specification alone, which added rows S11 to S21.
+Release 2.0 had two: one of its job before it was planned (rows G1 to G5), and
+one of the changed pipelines, on the requirements and the changed
+specification alone (rows S22 to S30).
 
 .. list-table::
    :header-rows: 1
@@ -318,6 +321,111 @@ requirements and the changed specification alone, which added rows S11 to S21.
      - The model takes each sector's bit as an input, and the bench derives it
        from the edge rule.
      - Model self-test ``test_bypass_passes_through``.
+
+   * - G1
+     - The first measure could not run as first written: ``make margin`` needs a
+       sign-off run's parasitics, a placed database has no tree, and a gate of 5%
+       of the period at placement accepts about -31 ps.
+     - medium
+     - Placement timing from the flow's own report; the starting point by class
+       from the first routed 1.6 GHz layout timed by the sign-off command, with
+       ``make margin`` pointed at that run.
+     - Run M0 (``runs/m0_1g6_start.rst``).
+   * - G2
+     - The insertion target was not grounded, and a root delay cannot close the
+       crossings between ``clk`` and ``axi_clk`` at 625 ps, only move slack
+       between the two directions.
+     - medium
+     - Insertion not above 1.2's 384.5 ps, lower where a tree trial returns
+       slack; crossings closed in logic if they miss.
+     - M0 and R27: the crossings pass at 1.6 GHz without a stage or an
+       exception; tree trials and the shorter tree in the R27 record.
+   * - G3
+     - A first commit that folds the patches fails ``make test``, which applied
+       the patches again.
+     - medium
+     - Lock copy, fold and removal of the ECO targets in one commit, equal byte
+       for byte to ``make eco-src`` of ``565e2c4``.
+     - Commit ``cd578b0``; ``make test`` passed on it.
+   * - G4
+     - The netlist benches of the memory test and the reset drove ``clk`` at a
+       fixed 0.357 ns half period.
+     - medium
+     - ``+period_ns`` with 0.7143 as default and no other change; 1.2's figures
+       at 1.4 GHz.
+     - ``make netsim`` at both periods: 5,295 cycles at 0.7143 ns, as in 1.2.
+   * - G5
+     - Pipelining can drop the bank-sharing hazard of row L2 while the run
+       still passes.
+     - medium
+     - ``bank_share`` chosen again after the lane and crossbar changes; a cover
+       in the crossbar counts the collision.
+     - ``after_reset`` run prints ``COVER bank_share 6`` (draw 287).
+   * - S22
+     - The next trial could retire in ``C+1`` or ``C+2`` on a copy that the
+       commit of ``C`` had not corrected, and two commits in a row could put two
+       writes on one bank's write port in one cycle. The specification stated no
+       gap after a commit.
+     - high
+     - The commit paragraph now gives the cycles: no retirement and no read
+       grant in ``C+1`` and ``C+2``, writes on the edges that end ``C+2`` and
+       ``C+3``. The RTL already held retirement while the commit stages run;
+       2.0 did not change the flip trial unit.
+     - Cases ``chain``, ``cluster`` and ``work8`` with commits close together;
+       the crossbar assertion that no read follows a hold. No assertion on the
+       retirement gap was added.
+   * - S23
+     - "Already read" was not defined in cycles: a read granted in the commit
+       cycle could miss the inversion, and a waiting pick could be inverted
+       twice.
+     - medium
+     - Defined: the broadcast in ``C+1`` inverts the copies of reads granted in
+       ``C`` or earlier, and no pick or head without a grant.
+     - Bench cases as S22; the lanes' assertion that a waiting pick's slot
+       keeps its check. No cover of a grant in the commit cycle to a toggled
+       word was added.
+   * - S24
+     - The tree budget summed to 410 ps against the cap of 384.5 ps.
+     - medium
+     - The specification builds four levels below the work gate (clusters of
+       40), about 355 ps.
+     - R27: mean insertion at SS in the sign-off's clock report.
+   * - S25
+     - The placed target of +30 ps rested on the 1.x loss; M0 lost 47.9 ps
+       from placement to route.
+     - medium
+     - Layouts are judged at the global route; the 2.0 figures are given.
+     - R27 flow: -0.8 ps placed, +16.7 ps at global route, +19.8 ps routed.
+   * - S26
+     - The build gate's new assertion, as worded, would fire in every accept
+       cycle.
+     - low
+     - The wording follows the RTL: the assertion takes ``load_start``, which
+       is ``accept`` one register later.
+     - Every bench run with the assertion in force.
+   * - S27
+     - ``TIMING`` grew by 2 cycles in one section and by 112 in another.
+     - low
+     - Both stated: 2 cycles for a sector with no unsatisfied check, plus the
+       expansion's growth for processed sectors; how the bench checks it.
+     - Bench, ``TIMING`` checks of every sector.
+   * - S28
+     - Five failing M0 endpoints had no class in the table.
+     - low
+     - The last class counts the lane results too (17 endpoints).
+     - Run record M0.
+   * - S29
+     - The clock of the new enable and reset registers was not stated; behind
+       their own gate they would never open it again.
+     - low
+     - Stated: they sit on the ungated ``clk`` in ``ppu_core``.
+     - Bench; four-state reset on the netlist at both periods.
+   * - S30
+     - The interface note gave ``clk`` at 1.4 GHz only and left out the gate
+       reset register.
+     - low
+     - Both grades and the register added to the ``rst_n`` row.
+     - Interface note; the 10-cycle minimum is unchanged.
 
 Changes made after the review
 -----------------------------

@@ -11,7 +11,7 @@ Clocks and resets
 =========== ========= ========================================================
 Port        Edge      Description
 =========== ========= ========================================================
-clk         west      core clock, 1.4 GHz (714.29 ps)
+clk         west      core clock, 1.6 GHz (625 ps) or 1.4 GHz (714.29 ps)
 rst_n       west      core reset, active low, asynchronous assert
 axi_clk     north     AXI4-Lite clock, ``clk`` divided by two in the SoC
 axi_aresetn north     AXI4-Lite reset, active low, asynchronous assert
@@ -35,7 +35,8 @@ minimum assertion lengths are:
 Reset         Minimum length          What it must cover
 ============= ======================= =============================================
 rst_n         10 ``clk`` cycles       synchronizer (2), retiming (2), clock gate
-                                      latch (1), reset fan-out register (1), margin
+                                      latch (1), reset fan-out register (1), gate
+                                      reset register (1, from release 2.0), margin
 axi_aresetn   10 ``axi_clk`` cycles   synchronizer (2), retiming (2), fan-out
                                       register (1), margin
 tap_trst_n    2 ``tap_tck`` cycles    asynchronous clear of the TAP, status

@@ -124,8 +124,12 @@ Its count pass adds each word's 16 bits as two halves of 8, and the adder tree
 that sums the rows keeps every stage within 7 bits, with the carry joined one
 stage later. Each word's "at most one unsatisfied check" mark is stored in the
 count pass and travels with the word into the list pass. From release 2.0 the
-scan takes one cycle more than in 1.2, and the builder one more, so a sector's
-processing and the ``TIMING`` reading are 2 cycles longer.
+scan takes one cycle more than in 1.2, and the builder one more. A sector with
+no unsatisfied check therefore reports a ``TIMING`` 2 cycles longer than in
+1.2, and a processed sector 2 cycles plus the growth of its expansion (112 in
+all for the sector of 64 checks). ``TIMING`` is a measurement, and the locked
+bench checks its start and end for order, against the deadline and against the
+budget, not against a fixed number.
 
 * ``U = 0``: the sector is fixed as received. No trials run.
 * ``U > 64``: the sector is passed through unfixed. No expansion or trials run.
@@ -242,8 +246,22 @@ commit. A commit broadcasts the checks that it toggles, and a lane that has
 already read one of them inverts its copy, so a trial in flight is corrected
 rather than evaluated again. Syndrome reads are held for the two cycles after a
 commit, so every later read sees its writes. A commit's toggles reach the next trial's syndrome
-read within 5 cycles. Every read of a reliability word for a flip waits until
-all earlier flips' writes to that word have completed, in commit and in undo,
+read within 5 cycles. In cycles, with the commit decided in cycle ``C``:
+
+* ``C+1``: the broadcast. Every lane inverts its copy of each toggled check whose
+  read was granted in ``C`` or earlier, whether its data has arrived or not. A
+  read granted in ``C`` meets its bank on the edge that ends ``C+1``, before the
+  writes. Picks and heads that have no grant yet are not inverted, because they
+  will read after the writes.
+* The commit's syndrome writes meet the banks on the edges that end ``C+2`` and
+  ``C+3``. No read is granted in ``C+1`` and ``C+2`` (the hold), and no trial
+  retires in ``C+1`` and ``C+2``, so the next retirement, and so the next
+  commit, comes in ``C+3`` at the earliest and its writes never meet those of
+  the one before on a bank's write port.
+* ``C+3``: the first read granted after the hold meets its bank on the edge
+  that ends ``C+4``, after both writes.
+
+Every read of a reliability word for a flip waits until all earlier flips' writes to that word have completed, in commit and in undo,
 because two flips can fall in one 12-bit word and the bank has no write mask.
 The outcome thus does not depend on lane timing.
 
@@ -367,14 +385,18 @@ macro clock gates   one clock pin of a macro (31)   that port's access, or the  
 Each unit gate stands near the root of its branch of the tree, about 270 ps
 ahead of the registers that compute its enable at 1.6 GHz, so its enable and
 its reset come from registers of their own with at most one OR behind them.
-``build_active`` and ``scan_active`` follow the old enables one cycle late, so a
-gate opens on the cycle of the old enable only through the terms that the
-sequencer drives (``accept`` is delayed to the builder's ``load_start`` by one
-register, ``scan_start`` stays in the scan gate's enable) and closes one cycle
-later than before. Each gate's reset term is the retimed reset delayed by one
-register, which the minimum reset length covers. Two more assertions in
-``ppu_core`` check that each registered enable is high in every cycle in which
-the old enable would have been.
+``build_active`` and ``scan_active`` follow the old enables one cycle late. The
+builder's ``load_start`` is ``accept`` delayed by one register, so the builder
+has no work in the accept cycle, and ``scan_start`` stays in the scan gate's
+enable. Each gate closes one cycle later than in 1.2. Each gate's reset term is
+the retimed reset delayed by one register, which the minimum reset length
+covers. These enable and reset registers sit in ``ppu_core`` on the ungated
+``clk``, so a closed gate always opens again. Two more assertions in
+``ppu_core`` check that each registered enable is high in every cycle with work:
+``load_start``, ``load_open`` or the builder not quiet, and ``scan_start`` or the
+scanner busy. The check scan starts at least one cycle after the builder is
+quiet, which the assertion that the builder's clock is stopped during the scan
+holds.
 
 The builder is quiet when no beat is in its pipeline, its row queues, reads and
 merges are empty, and no column table fetch is issued or pending. The scanner is
@@ -672,8 +694,8 @@ Check scan count               -26.3  15    adder tree of the unsatisfied count 
                                             row queue head                               
 Lane score                     -19.7  7     score and quotient in one stage              split the stage
 Scan clock gate enable         -7.4   1     as the build gate                            as the build gate
-Processing unit and trial      -12.6  12    load index, slot busy, dispatch, ranker      local pipelining where cheap, else
-control                                                                                  repair
+Processing unit and trial      -12.6  17    load index, slot busy, dispatch, ranker,     local pipelining where cheap, else
+control, lane results                       lane results                                 repair
 ============================== ====== ===== ============================================ ==========================================
 
 Every RTL change keeps what the ports see. The locked bench passes unchanged,
@@ -681,21 +703,28 @@ the commit loop stays within 5 cycles, and the outcome stays independent of
 lane timing. After a change to the lanes, the crossbar or the ranker, the bench
 case ``bank_share`` is chosen again, and a cover property in the crossbar
 shows that the collision of review row L2 occurs in the run. Placement is
-judged before the tree: placed setup at SS must reach about +30 ps, which is
-what the tree and the route took from the placements of 1.x (R16 went from
-+30.9 ps placed to +4.1 ps routed).
+judged before the tree. The 1.x placements lost about 27 ps to the tree and the
+route (R16 went from +30.9 ps placed to +4.1 ps routed), and M0 lost 47.9 ps,
+so a placement was first to reach +30 ps. With the shorter tree and the route
+repairs aiming 10 ps past zero, the 2.0 layout went from -0.8 ps placed to
++19.8 ps routed, so the placed figure alone no longer foretells the routed one,
+and layouts are judged at the global route.
 
 Clock tree
 ^^^^^^^^^^
 
-The tree budget at SS, taken from M0, is about 40 ps for the root buffer, 60 ps
-for the buffer that feeds the three unit gates, 35 ps for a gate, and five
-buffer levels of about 55 ps below the work gate, whose branch holds 8,786 of
-the registers. Mean insertion must not exceed 1.2's 384.5 ps. A tree shorter
-by one level returns about 5 ps of setup on the worst paths at 625 ps, because
-the 5% derates act on the part of the two branches below their common point,
-about 250 ps today. Trials that shorten the tree are taken where they return
-slack, and the run record gives the figure.
+The tree of M0, at SS, had about 40 ps for the root buffer, 60 ps for the
+buffer that feeds the three unit gates, 35 ps for a gate, and five buffer
+levels of about 55 ps below the work gate, whose branch holds 8,786 of the
+registers: 410 ps by the budget and 417.8 ps measured, over the cap of 1.2's
+384.5 ps. Release 2.0 therefore builds four levels below the work gate
+(clusters of 40 sinks on BUFx8 to BUFx16f, root BUFx16f), about 355 ps by the
+same figures. A tree shorter by one level returns about 5 ps of setup on the
+worst paths at 625 ps, because the 5% derates act on the part of the two
+branches below their common point; on M0's placement the routed setup rose by
+18 ps with the shorter tree, because the repair also had less to mend. The unit
+gates then stand about 220 ps ahead of the registers that compute their
+enables.
 
 Spare cells
 ^^^^^^^^^^^

@@ -240,8 +240,8 @@ that the specification allows for 64 unsatisfied checks.
 Release 1.2
 -----------
 
-Release 1.2 runs a patched copy of this bench (``eco/bypass_tb.patch``, applied
-by ``make eco-src`` under ``build/eco/src``), with the same twelve runs, names
+Release 1.2 ran a patched copy of this bench (``eco/bypass_tb.patch`` at
+``565e2c4``), which is now ``tb/ppu_tb.sv`` itself, with the same twelve runs, names
 and plusargs; the sign-off allows no more. The bench keeps its own copy of
 ``CTRL``: a write with all strobes takes effect on the edge on which
 ``axi_bvalid`` rises, and ``axi_aresetn`` clears it on the edge on which the
@@ -299,9 +299,9 @@ hand-broken copies of the 1.2 RTL: the bit taken one edge late or early, the
 write answered with SLVERR, the bypass ignored, ``CTRL`` not cleared by
 ``axi_aresetn`` or also cleared by ``rst_n``, the copy not held in flight,
 partial strobes accepted, ``CTRL`` cleared by the memory test, upper read bits
-set, and the bit taken at the B handshake. Seven of these stand as faults in
-``eco/faults``, which the ECO configuration's ``faults`` check plants in the
-patched copy; each must fail the bench.
+set, and the bit taken at the B handshake. Seven of these stood as faults in
+``eco/faults`` at ``565e2c4``, which the ECO configuration's ``faults`` check
+planted in the patched copy; each failed the bench.
 
 Not covered by the release 1.2 bench:
 
@@ -314,6 +314,47 @@ Not covered by the release 1.2 bench:
   end.
 * The probes measure the slave's write latency and start from an idle write
   channel, since the interface note does not fix that latency.
+
+Release 2.0
+-----------
+
+The bench of release 1.2 is locked and runs unchanged on the 2.0 RTL. The
+sign-off configuration of each grade runs it with its own clock period (0.625
+and 0.7143 ns), so power and the trial window are measured at each grade.
+Release 2.0 changes no behaviour at the ports beyond the cycle counts of
+processing, so it adds no run. What the pipelining relies on is held by
+assertions in the RTL, which the bench's runs evaluate:
+
+* the registered gate enables are high in every cycle in which the enables of
+  1.2 would have been (``ppu_core``), next to the three gate rules of 1.1;
+* no read reaches a syndrome bank in the cycle after a hold, a lane never
+  selects a bank without a request, and a lane read never meets a flip on a
+  reliability bank (``ppu_bank_xbar``);
+* a waiting pick's slot keeps its check, the ranker's threshold never falls
+  within a sector, and a done slot's location is stable (``ppu_walk_lane``).
+
+The bench case ``bank_share`` was chosen again for the 2.0 lanes (draw 287), and
+a cover in the crossbar counts the collision of review row L2: lane 0 refused
+because lane 1 or 3 holds its bank while lane 2 is granted the same word index
+in another bank. The simulator of the sign-off counts no cover property, so the
+crossbar also counts the hits and prints ``COVER bank_share`` at the end of each
+run; the ``after_reset`` run prints 6. The old draw gave 0 on the 2.0 RTL, and
+with the crossbar changed by hand to grant across banks on one word index the
+run fails.
+
+``process_cycles`` reads 3,365 (3,253 in 1.2) and the trial window 657 cycles
+(625), still with 128 trials. ``mbist_cycles`` is 5,130 as in 1.2.
+
+Not covered by the release 2.0 bench:
+
+* A lane request during an undo's syndrome write does not occur in any run,
+  because the lanes are flushed in the drain and the undo. The crossbar now
+  refuses a read of the whole bank that an undo writes rather than of the word.
+* A core reset shorter than 2 cycles after the retimed reset, which the gates'
+  delayed reset terms need, is not sent; the interface note's minimum is longer.
+* A check of the 2.0 scanner against that of 1.2 over 18,000 random scans
+  (equal totals and lists, done one cycle later) was run outside the project
+  and is not committed.
 
 Notes
 -----
