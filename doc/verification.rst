@@ -345,6 +345,35 @@ run fails.
 ``process_cycles`` reads 3,365 (3,253 in 1.2) and the trial window 657 cycles
 (625), still with 128 trials. ``mbist_cycles`` is 5,130 as in 1.2.
 
+Mutants. On the 2.0 RTL the sign-off draw changed, and the locked bench catches
+21 of 30 (70%, the bar is 85%) and 17 of 20 control mutants (run R27, both
+grades). Most survivors sit in the new logic, which the locked bench cannot be
+changed to reach, so a second bench, ``tb/ppu_scan_tb.sv`` (top
+``ppu_scan_tb``, run ``+test=scan_list``), stands beside it in both sign-off
+configurations. It was written from the specification and the model by someone
+who did not write the RTL. It loads the tables, sends seven sectors
+(``scan_row3``, ``scan_row5``, ``scan_row7``, ``scan_row6a`` to ``scan_row6d``)
+one sector time apart, and checks every output beat, ``sout_fixed`` and
+``LAST`` against the model. Each sector holds a syndrome word with exactly two
+unsatisfied checks at a place of a row's queue, and the higher check is the
+only way to a candidate that fixes the sector, so a scan that drops it leaves the
+sector unfixed. With it the draw catches 25 of 30 (83.3%) and 17 of 20, still
+one short of the bar. The survivors:
+
+* 5, the crossbar granting a lane a word of the same index in another bank
+  (lane 2's bank compare inverted): observable, not caught. It needs lanes 0
+  and 2 on one word index in two banks while another lane holds lane 0's bank,
+  and a wrong bit that changes a decision; the ``bank_share`` collision occurs
+  6 times in ``after_reset`` without one. A sector chosen by simulation for it
+  was not made.
+* 27, a queue mark written with no push: only an empty entry changes, which a
+  push always rewrites before it is read. Judged unobservable, not proved.
+* 18, the scan clock gate always open: power only. The gate rules in
+  ``ppu_core`` would flag it, but mutants are simulated without assertions.
+* 13, the reset value of the ranker's last lane: changes the order in which
+  candidates are taken, not the ranked list, so only ``TIMING`` moves.
+* 10, a clock gate's test enable stuck at 1, as in every release.
+
 Not covered by the release 2.0 bench:
 
 * A lane request during an undo's syndrome write does not occur in any run,

@@ -459,6 +459,53 @@ def work_case(kind, isolated=0):
     return build
 
 
+def scan_case(row, word, low, high, before=()):
+    """A row word with exactly two unsatisfied checks, whose higher one alone reaches a bit of the fix.
+
+    The bit v on the word's higher check has each of its three other checks shared with one more error,
+    so v is a candidate only through that check. The three errors commit as singles, after which the
+    single of v fixes the sector. Isolated errors place the word's lower check and, ahead of the word in
+    its row, one nonzero word for each count in before, holding that many checks.
+    """
+    def build(builder, rng):
+        code = builder.code
+        base = row * CIRCULANT + 16 * word
+        target = base + high
+        taken = {base + bit for bit in range(16)}
+        places = [base + low]
+        lead_words = sorted(rng.sample(range(word), len(before)))
+        for index, count in zip(lead_words, before):
+            start = row * CIRCULANT + 16 * index
+            places += [start + bit for bit in sorted(rng.sample(range(16), count))]
+            taken |= {start + bit for bit in range(16)}
+
+        v = int(rng.choice(code.check_vars[target]))
+        links = sorted(builder.checks(v) - {target})
+        require(not set(links) & taken, "scan: v meets a placed word")
+        taken |= builder.checks(v)
+        errors = [v]
+
+        # one error on each other check of v, and one on each placed check, their other checks free
+        for check in links + places:
+            found = [int(bit) for bit in code.check_vars[check]
+                     if bit not in errors and not (builder.checks(int(bit)) - {check}) & taken]
+            require(found, "scan: no free bit on a check")
+            errors.append(rng.choice(found))
+            taken |= builder.checks(errors[-1])
+
+        hard, rel = builder.sector(rng, errors)
+        rel[v] = 0
+        result = builder.run(hard, rel)
+        unsat = set(result.unsat)
+        words = sorted({c // 16 for c in unsat if c // CIRCULANT == row})
+        require({c for c in unsat if c // 16 == base // 16} == {base + low, target}, "scan: word not as placed")
+        lead = [row * CIRCULANT // 16 + index for index in lead_words]
+        require(words[:len(lead) + 1] == lead + [base // 16], "scan: placed words not first in their row")
+        require(builder.checks(v) & unsat == {target}, "scan: v reached through another check")
+        require(result.fixed and v in result.log[-1].bits, "scan: not fixed through v")
+        return hard, rel, result
+    return build
+
 CASES = [
     ("clean", case_clean),
     ("single", case_single),
@@ -482,6 +529,13 @@ CASES = [
     ("cluster", case_cluster),
     ("chain", case_chain),
     ("bank_share", case_bank_share),
+    ("scan_row3", scan_case(3, 1, 2, 3)),
+    ("scan_row5", scan_case(5, 31, 1, 6)),
+    ("scan_row7", scan_case(7, 4, 5, 12)),
+    ("scan_row6a", scan_case(6, 9, 4, 9, before=(4, 1, 1))),
+    ("scan_row6b", scan_case(6, 12, 2, 13, before=(5, 1, 1))),
+    ("scan_row6c", scan_case(6, 20, 0, 7, before=(6, 2, 1))),
+    ("scan_row6d", scan_case(6, 27, 3, 11, before=(4, 1, 1, 1))),
 ]
 
 # bank_share needs lanes 0 and 2 to ask for one word index in two banks while a third lane holds the

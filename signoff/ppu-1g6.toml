@@ -127,3 +127,9 @@ scheme = "other"
 from = ["rst_n", "axi_aresetn", "tap_trst_n", "u_tap.scan_cfg_reg"]
 modes = ["capture"]
 reason = "in capture the tester drives the resets directly through the scan bypass of the synchronizers, and SCAN_CFG is set through the TAP before capture and held"
+
+# SECOND BENCH
+[[extra_bench]]
+top = "ppu_scan_tb"
+files = ["tb/ppu_scan_tb.sv"]
+plusargs = ["+test=scan_list"]
