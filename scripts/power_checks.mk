@@ -25,13 +25,14 @@ POWER_BENCH_DATA := $(wildcard tests/cases/*.hex)
 POWER_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(POWER_DESIGN)"))["clocks"][0]["period_ns"])')
 POWER_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# A dump counts only if the run ends in BENCH PASS.
+# A dump counts only if the bench's verdict is BENCH PASS. The RTL's cover count may print after it.
 $(POWER_OUT)/bench/%.vcd: $(POWER_BENCH_FILES) $(POWER_BENCH_DATA)
 	@mkdir -p $(@D)
 	@printf '%s\n' $(POWER_BENCH_FILES) > $(@D)/$*.f
 	$(POWER_TIMEOUT) $(call SIM_DUMP,$(@D)/$*.f,$(POWER_CELL_MODELS),ppu_tb,$@,+test=$* +period_ns=$(POWER_PERIOD_NS)) \
 	    > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; rm -f $@; exit 1)
-	@tail -1 $(@D)/$*.log | grep -qx 'BENCH PASS' || (tail -20 $(@D)/$*.log; rm -f $@; exit 1)
+	@grep -E '^BENCH (PASS|FAIL)' $(@D)/$*.log | tail -1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(@D)/$*.log \
+	    || (tail -20 $(@D)/$*.log; rm -f $@; exit 1)
 
 .PRECIOUS: $(POWER_OUT)/bench/%.vcd
 
