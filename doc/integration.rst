@@ -2,9 +2,11 @@ Actinolite-PPU integration notes
 ================================
 
 ``ppu_top`` is one flat block of 243.972 by 153.36 um in ASAP7 with 23 SRAM
-macros, timed at 1.4 GHz at SS (0.63 V, 100 C). The views and figures below are
-those of run R23 unless a row names another run, and apply to release 1.2 except where
-Changes in release 1.2 says otherwise. R23 is the run of the 1.1
+macros, timed at 1.6 GHz and at 1.4 GHz at SS (0.63 V, 100 C). Changes in
+release 2.0 below gives what release 2.0 changes and its figures, from run R27.
+The other views and figures below are those of run R23 unless a row names
+another run, and apply to release 1.2 except where Changes in release 1.2 says
+otherwise. R23 is the run of the 1.1
 design, a ``make signoff SIGNOFF_FLAGS=--record`` of a clean checkout of
 ``453c392`` (100,129 placed cells), and it is signed off (``SIGNOFF PASS``,
 every own check passing). Release 1.1 is ``0faeb34``, whose clean ``make
@@ -14,6 +16,36 @@ runs R19 and R20 on the same layout and figures. Signal pins sit on the die
 edges that Interface gives each port, on M4 at the west and east and on M5 at
 the north and south. M8 and M9 hold the supply mesh and no signals, and the
 abstract obstructs both layers over the whole block.
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 is the function of release 1.2 in the RTL, built for 1.6 GHz and
+signed off at 1.6 GHz and at 1.4 GHz on one layout, in the die and pins of
+release 1.0. Figures below are from run R27, a ``make signoff`` of
+``567a385``. For the chip this means:
+
+* Grades. ``clk`` may run at 1.6 GHz (625 ps, ``axi_clk`` 1,250 ps) or at
+  1.4 GHz (714.28 ps, ``axi_clk`` 1,428.56 ps). The port budgets at 1.6 GHz are
+  those of 1.4 GHz scaled with the period: 254 ps in on the west, 315 ps out on
+  the east, 560 ps each way on AXI4-Lite, 8 ns on the TAP. Each mode's
+  constraints come for each grade (``ppu_top_{mode}_1g6.sdc`` and
+  ``ppu_top_{mode}_1g4.sdc``); the timing models and parasitics serve both.
+* Register map. That of release 1.2, with ``CTRL`` at 0x01C; ``ID`` reads
+  version 0x01. Processing takes more cycles (3,365 for 64 unsatisfied checks
+  against 3,253), so ``TIMING`` reads larger by 2 cycles plus the growth of the
+  expansion. The output still leaves exactly 9,216 cycles after the first
+  input beat.
+* Clock insertion. The tree has one buffer level fewer: mean ``clk``
+  insertion at the port registers is 367.7 ps at SS and 208.5 ps at FF
+  (release 1.2: 384.5 and 203.3 ps), with 883 tree buffers (1,136 in 1.1).
+* Spare cells. 77 groups of 13 cells for metal-only changes (Spare cells
+  below), listed with their places in ``ppu_top.spares``.
+* Scan. 24 chains of 854 to 855 flops with 7 lockup latches; the spare flops
+  are in no chain. Patterns and masks must take the new ``ppu_top.chains``.
+* Footprint. Die, pins, their order and layers are those of release 1.0, and
+  ``make check`` holds the abstract to ``flow/footprint.txt``.
+
 
 Changes in release 1.2
 ----------------------
@@ -120,9 +152,10 @@ ppu_top.lef              abstract: outline, signal pins, M9 supply straps, obstr
 ppu_top_{ss,tt,ff}.lib   timing models, from the functional constraints with
                          propagated clocks and no input driving cells
 ppu_top_{ss,tt,ff}.spef  parasitics, from the kit's one set of extraction rules
-ppu_top_{mode}.sdc       constraints of func, shift, capture and mbist, each with
-                         the case analysis of its mode and the port budgets against
-                         their reference registers
+ppu_top_{mode}_{g}.sdc   constraints of func, shift, capture and mbist at each grade
+                         (``g`` is ``1g6`` or ``1g4``), each with the case analysis of
+                         its mode and the port budgets against their reference
+                         registers
 ppu_top.pins             pin order: edge, layer, position and order along the edge
                          of every port (``scripts/pin_order.py``)
 ppu_top.chains           the 24 scan chains in shift order, with clocks, polarity,

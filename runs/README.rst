@@ -37,6 +37,7 @@ R24   3950d4c      sign-off  100,129          +14.9 so  0          +12.9 so  0  
 R25   eco 565e2c4  sign-off  100,159          +13.8 so  0          +12.9 so  0          0      36,562 core
 R26   eco 565e2c4  sign-off  100,159          +13.8 so  0          +12.9 so  0          0      36,562 core
 M0    ee66d36      timing    100,142          -61.1 so  -2.01 so   +9.7 so   0          --     36,562 core
+R27   567a385      sign-off  104,103          +24.4 so  0          +10.1 so  0          0      36,562 core
 ===== ============ ========= ================ ========= ========== ========= ========== ====== ============
 
 Records: ``r01_lanes.rst``, ``r02_first_place.rst``, ``r03_place_repair.rst``,
@@ -101,3 +102,7 @@ the ECO, with the same ECO DEF as R25 (``r26_signoff.txt``).
 M0 (``m0_1g6_start.rst``) is the first layout at 1.6 GHz, of the folded 1.2
 RTL, timed by the sign-off command's timing checks alone: the starting point of
 release 2.0.
+R27 (``r27_1g6_closure.rst``, ``r27_signoff.txt``) is the ``make signoff
+SIGNOFF_FLAGS=--record`` of a clean checkout of ``567a385``, the 2.0 design at
+1.6 GHz (the WNS above) and 1.4 GHz (+94.4 ps) on one layout: every check but
+``mutants`` passed at both grades.
