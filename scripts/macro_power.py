@@ -6,7 +6,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from ir_mbist import DumpError, find_code, find_macros, read_header, read_window, scan  # noqa: E402
-from macro_views import MACROS  # noqa: E402
+from macro_views import CLOCK_HZ, MACROS  # noqa: E402
 
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
@@ -111,6 +111,9 @@ def check(args):
     for instance in sorted(layout, key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]):
         master, (internal, switching, leakage, total) = layout[instance]
         sheet_mw, clock_pins = MACROS[master]
+        # The sheet gives the power of one access a cycle at its own clock, so an access takes the same
+        # energy at either grade, and the expectation follows the clock edges counted in the window.
+        access_pj = sheet_mw * 1e-3 / CLOCK_HZ * 1e12
         if master not in energies:
             energies[master] = pin_energy(os.path.join(args.views, master + ".lib"))
         duties = []
@@ -118,16 +121,15 @@ def check(args):
         for pin in macros[instance][1]:
             bits = counts[codes[(instance, pin)]][0]
             if pin in clock_pins:
-                duty = bits[0][0] / cycles
-                duties.append(duty)
-                clock_mw += duty * sheet_mw / len(clock_pins)
+                duties.append(bits[0][0] / cycles)
+                clock_mw += bits[0][0] * access_pj / len(clock_pins) / window_ns
             elif pin in energies[master]:
                 rise, fall = energies[master][pin]
                 pins_mw += sum(rises * rise + falls * fall for rises, falls in bits) / window_ns
         expected = clock_mw + pins_mw
         signoff = internal * 1e3
         difference = signoff - expected
-        allowed = max(TOLERANCE * expected, sheet_mw / cycles)
+        allowed = max(TOLERANCE * expected, access_pj / window_ns)
         verdict = "pass" if abs(difference) <= allowed else "FAIL"
         if verdict == "FAIL":
             failed.append(instance)
