@@ -350,22 +350,35 @@ Mutants. On the 2.0 RTL the sign-off draw changed, and the locked bench catches
 grades). Most survivors sit in the new logic, which the locked bench cannot be
 changed to reach, so a second bench, ``tb/ppu_scan_tb.sv`` (top
 ``ppu_scan_tb``, run ``+test=scan_list``), stands beside it in both sign-off
-configurations. It was written from the specification and the model by someone
-who did not write the RTL. It loads the tables, sends seven sectors
-(``scan_row3``, ``scan_row5``, ``scan_row7``, ``scan_row6a`` to ``scan_row6d``)
-one sector time apart, and checks every output beat, ``sout_fixed`` and
-``LAST`` against the model. Each sector holds a syndrome word with exactly two
+configurations. It was written from the specification and the model, apart
+from the work on the RTL. It loads the tables, sends eight sectors one sector
+time apart, and checks every output beat, ``sout_fixed`` and ``LAST`` against
+the model. The first seven (``scan_row3``, ``scan_row5``, ``scan_row7``,
+``scan_row6a`` to ``scan_row6d``) each hold a syndrome word with exactly two
 unsatisfied checks at a place of a row's queue, and the higher check is the
 only way to a candidate that fixes the sector, so a scan that drops it leaves the
-sector unfixed. With it the draw catches 25 of 30 (83.3%) and 17 of 20, still
-one short of the bar. The survivors:
+sector unfixed. With them the draw caught 25 of 30 (83.3%), one short of the bar.
 
-* 5, the crossbar granting a lane a word of the same index in another bank
-  (lane 2's bank compare inverted): observable, not caught. It needs lanes 0
-  and 2 on one word index in two banks while another lane holds lane 0's bank,
-  and a wrong bit that changes a decision; the ``bank_share`` collision occurs
-  6 times in ``after_reset`` without one. A sector chosen by simulation for it
-  was not made.
+The eighth, ``xbar_word``, answers survivor 5, the crossbar's word merge with
+the bank compare of lanes 0 and 2 inverted, which grants lane 0 the word that
+another lane reads from lane 0's bank whenever lane 2 reads the same word index
+in another bank. That collision occurs in many sectors, but the wrong word
+rarely differs in the one bit that the lane takes from it, and a changed bit
+rarely changes a decision. The sector is a pair with eight isolated errors,
+and its draw (1,957 of ``model/gen_cases.py``) was picked by simulating that
+mutant in this bench over draws 0 to 2,249: it was the only draw after which the
+mutant left the sector unfixed. It was added to the bench after the first
+seven, with no change to the bench's checks. It passes on the RTL, and it is to be picked
+again after a change to the lanes or the crossbar, like ``bank_share``.
+
+With the eight sectors the draw catches 26 of 30 (86.7%, the bar is 85%) and 17
+of 20 control mutants (``signoff run signoff/ppu-1g6.toml --only
+lock,design,bench,mutants,coverage`` on ``03357e3`` with the sector added). The
+sign-off counts a second bench for the mutant and coverage checks but not at a
+release (``--release``): the locked bench alone catches 21 of 30 (70%), so a
+run with ``--release`` would fail ``mutants``. ``make signoff`` runs without it,
+as it did for releases 1.0 to 1.2. The survivors:
+
 * 27, a queue mark written with no push: only an empty entry changes, which a
   push always rewrites before it is read. Judged unobservable, not proved.
 * 18, the scan clock gate always open: power only. The gate rules in

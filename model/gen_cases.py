@@ -536,12 +536,20 @@ CASES = [
     ("scan_row6b", scan_case(6, 12, 2, 13, before=(5, 1, 1))),
     ("scan_row6c", scan_case(6, 20, 0, 7, before=(6, 2, 1))),
     ("scan_row6d", scan_case(6, 27, 3, 11, before=(4, 1, 1, 1))),
+    ("xbar_word", work_case("pair", 8)),
 ]
 
 # bank_share needs lanes 0 and 2 to ask for one word index in two banks while a third lane holds the
 # bank of lane 0, and the model has no lane timing. Its search starts at a draw that showed this timing
 # in a simulation of the sector after a core reset, so pick it again after a change to the lanes.
-FIRST_ATTEMPT = {"bank_share": 287}
+#
+# xbar_word is a pair with eight isolated errors, in which the crossbar's merge of equal word indices is
+# decisive: a lane granted a word of another lane's bank leaves the sector unfixed. Such a wrong read
+# changes a decision in few sectors, so its draw was picked by simulating the 2.0 RTL with the merge
+# taking the bank compare of lanes 0 and 2 inverted, over draws 0 to 2,249 of this case, in the second
+# bench after the seven scan sectors; 1,957 was the only one that ended differently. Pick it again
+# after a change to the lanes or the crossbar.
+FIRST_ATTEMPT = {"bank_share": 287, "xbar_word": 1957}
 
 
 def search(builder, name, build, seed):

@@ -12,9 +12,11 @@ module ppu_scan_tb;
   localparam int RELEASE_EDGES = 4;
 
   // Each sector meets the one before it in the list's slots, so their order is part of the test.
-  localparam int CASES = 7;
+  // xbar_word, last, is a sector in which a syndrome read merged across banks changes the outcome, at
+  // the lane timing that the seven before it leave.
+  localparam int CASES = 8;
   localparam string NAMES [CASES] = '{"scan_row3", "scan_row5", "scan_row7", "scan_row6a", "scan_row6b",
-                                      "scan_row6c", "scan_row6d"};
+                                      "scan_row6c", "scan_row6d", "xbar_word"};
 
   // CLOCKS
   logic clk = 1'b0;
