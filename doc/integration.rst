@@ -3,7 +3,8 @@ Actinolite-PPU integration notes
 
 ``ppu_top`` is one flat block of 243.972 by 153.36 um in ASAP7 with 23 SRAM
 macros, timed at 1.6 GHz and at 1.4 GHz at SS (0.63 V, 100 C). Changes in
-release 2.0 below gives what release 2.0 changes and its figures, from run R27.
+release 2.0 below gives what release 2.0 changes and its figures, from run R27,
+which the release run R28 repeated with the same layout and figures.
 The other views and figures below are those of run R23 unless a row names
 another run, and apply to release 1.2 except where Changes in release 1.2 says
 otherwise. R23 is the run of the 1.1
@@ -22,8 +23,10 @@ Changes in release 2.0
 
 Release 2.0 is the function of release 1.2 in the RTL, built for 1.6 GHz and
 signed off at 1.6 GHz and at 1.4 GHz on one layout, in the die and pins of
-release 1.0. Figures below are from run R27, a ``make signoff`` of
-``567a385``. For the chip this means:
+release 1.0. Release 2.0 is ``6195329``, whose clean ``make signoff``, the
+release run R28, gave ``SIGNOFF PASS`` at both grades with the record check.
+Figures below are from run R27, a ``make signoff SIGNOFF_FLAGS=--record`` of
+the design commit ``567a385``, and equal in R28. For the chip this means:
 
 * Grades. ``clk`` may run at 1.6 GHz (625 ps, ``axi_clk`` 1,250 ps) or at
   1.4 GHz (714.28 ps, ``axi_clk`` 1,428.56 ps). The port budgets at 1.6 GHz are

@@ -22,7 +22,8 @@ Target              Check                                         Input (default
 ``mbist-peak``      power of each memory test group against the   ``POWER_DB`` (``build/flow/final.odb``)
                     trial phase of the workload
 ``macro-power``     sign-off power of each macro against the      ``SIGNOFF_POWER_TSV``
-                    sheet figure times its enable duty            (``build/signoff/ppu/power/instances.tsv``)
+                    sheet's energy an access times its clock      (``build/signoff/ppu/power/instances.tsv``)
+                    edges in the window
 ``check-vt``        SLVT share of the cells                       ``VT_DEF`` (``build/flow/final.def``)
 ``power-breakdown`` sign-off power by unit and kind               ``BREAKDOWN_SIGNOFF`` (``build/signoff/ppu``)
 =================== ============================================= =============================================
@@ -307,15 +308,20 @@ same window:
 * the transitions of each scalar input of the macro (the enables and the write
   enable), at the energy that the views give them (0.013 pJ).
 
-The expected figure of a macro is the sum over its ports of duty times the
-sheet share, plus the energy of the scalar inputs over the window. The timer
+The sheet figure is the power of one access a cycle at 1.4 GHz, and the views
+keep that energy an access (the sheet figure over 1.4 GHz) at either grade. The
+expected figure of a macro is the sum over its ports of the port's clock edges
+in the window times the energy of an access (split over the two clock pins of
+a syndrome bank), over the window's length, plus the energy of the scalar
+inputs over the window. At 1.4 GHz this equals duty times the sheet share; at
+1.6 GHz a macro at the same duty draws 8/7 of it. The timer
 charges no internal power on the members of a bus (address and data), so they
 are left out. The expected figure is compared with the internal power of the
 instance in the sign-off table. Its switching and leakage power are not
 compared.
 
-A macro passes within 10% of its expected figure, or within one access on every
-port where that is more. The trial phase of the workload lasts 625 cycles
+A macro passes within 10% of its expected figure, or within one access over
+the window where that is more. The trial phase of the workload lasts 625 cycles
 (446 ns), so one access moves the power of a 256x64 macro by 0.0024 mW, and an
 end of the window can cut an access either way. The netlist run should match the RTL
 run cycle for cycle, so a difference beyond that points at the activity (for
@@ -323,7 +329,12 @@ example a gated clock taken at the full clock rate), which is what the check is
 for.
 
 In R23 all 23 macros passed, with 0.724 mW expected and 0.724 mW in the
-sign-off table, as in R19. In work8's trial phase the reliability banks are
+sign-off table, as in R19. Up to R27 the check took duty times the sheet
+figure as the expectation at any clock, so at 1.6 GHz (run by hand on R27's
+layout) it failed by 13.7% on a correct table. Since ``03357e3`` it counts
+edges: in R28 all 23 macros passed at 1.6 GHz (0.787 mW expected and in the
+table) and at 1.4 GHz (0.689 mW). Run by hand on R27's files, the 1.4 GHz
+table against the 1.6 GHz dump failed for 9 of 23 macros, as it should. In work8's trial phase the reliability banks are
 clocked on 0% to 1.0% of the cycles, the syndrome bank read ports on 14.4% to
 23.5% and their write ports on 0.6% to 1.3%, the flip log on 2.1%, and the two
 tables not at all. The check failed as it should on altered copies of an

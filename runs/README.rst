@@ -38,6 +38,7 @@ R25   eco 565e2c4  sign-off  100,159          +13.8 so  0          +12.9 so  0  
 R26   eco 565e2c4  sign-off  100,159          +13.8 so  0          +12.9 so  0          0      36,562 core
 M0    ee66d36      timing    100,142          -61.1 so  -2.01 so   +9.7 so   0          --     36,562 core
 R27   567a385      sign-off  104,103          +24.4 so  0          +10.1 so  0          0      36,562 core
+R28   567a385      sign-off  104,103          +24.4 so  0          +10.1 so  0          0      36,562 core
 ===== ============ ========= ================ ========= ========== ========= ========== ====== ============
 
 Records: ``r01_lanes.rst``, ``r02_first_place.rst``, ``r03_place_repair.rst``,
@@ -106,3 +107,10 @@ R27 (``r27_1g6_closure.rst``, ``r27_signoff.txt``) is the ``make signoff
 SIGNOFF_FLAGS=--record`` of a clean checkout of ``567a385``, the 2.0 design at
 1.6 GHz (the WNS above) and 1.4 GHz (+94.4 ps) on one layout: every check but
 ``mutants`` passed at both grades.
+R28 (``r28_signoff.txt``, picture ``r28_route.png``) is the plain ``make
+signoff`` of a clean checkout of ``6195329``, release 2.0: the RTL and layout
+inputs of ``567a385`` (the same final DEF, byte for byte), the second bench with
+its eighth sector and the macro power check that counts clock edges.
+``SIGNOFF PASS`` at 1.6 GHz and at 1.4 GHz, with the record check comparing
+R27's figures (26 of 26 within bounds at each grade), and every own check
+passing at both grades.
