@@ -114,3 +114,6 @@ its eighth sector and the macro power check that counts clock edges.
 ``SIGNOFF PASS`` at 1.6 GHz and at 1.4 GHz, with the record check comparing
 R27's figures (26 of 26 within bounds at each grade), and every own check
 passing at both grades.
+On R28's layout a run with ``--release`` failed ``mutants`` alone (the locked
+bench counts alone there), and seven more DRC draws (seeds 2 to 8) passed and
+took the windows read to 264 of 400 (``r28_signoff.txt``).
