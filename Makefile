@@ -2,7 +2,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth views footprint floorplan bumps place cts route congestion gds handoff check test ci-flow signoff clean FORCE
+.PHONY: all synth views footprint floorplan bumps place cts route congestion gds handoff check test bench-second ci-flow signoff clean FORCE
 all: gds
 
 # CONTENT STAMPS
@@ -204,7 +204,17 @@ test:
 	rm -rf build/cases
 	python3 model/gen_cases.py --out build/cases > build/cases.log
 	diff -r -q -x README.rst tests/cases build/cases
+	$(MAKE) bench-second
 	signoff run signoff/ppu.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/function
+
+# SECOND BENCH
+# The sign-off runs the second bench only inside its mutant and coverage checks, so every run that the
+# configurations list is run here on the RTL, at the periods of both grades.
+include tools/bench.mk
+
+bench-second:
+	python3 scripts/second_bench.py --config signoff/ppu.toml --periods 0.625 0.7143 --jobs 4 \
+	    --out build/bench_second
 
 # CI FLOW
 # The flow at full size through detailed routing. The routing stage may stop before detailed routing only

@@ -7,7 +7,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # TAP CROSSINGS
-# Every crossing to or from tap_tck goes through a two-flop synchronizer, so only its delay is bounded.
+# A crossing to or from tap_tck goes through ppu_sync, is memory test status held under a synchronized done,
+# or is SCAN_CFG, set before capture and held. Only its delay is bounded.
 # TAP to core and AXI4-Lite domains, bounded to one core period.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks {clk axi_clk}]
 # Core and AXI4-Lite domains to the TAP, bounded to one core period.

@@ -467,3 +467,14 @@ had a review pass of their own yet.
    * - Reliability reads by several lanes are not merged, only syndrome reads
      - Reliability banks are about 8% busy; saves about 400 cells a lane
      - Bench process cycles (2,855 against 5,500)
+   * - A memory test is launched only once the TAP's synchronized done,
+       brought back into ``clk``, reads 0, and neither a start nor ``rst_n``
+       clears the results
+     - The TAP reads the results as held data under that done, which lags
+       done by two or three ``tap_tck`` edges
+     - Second bench, runs ``mbist_reset`` and ``mbist_queue``
+   * - The events from ``clk`` to ``axi_clk`` (sector report, drop) are
+       cleared from the fourth cycle of the core's reset
+     - An event started on the two edges before the reset must still run its
+       two cycles
+     - Second bench, runs ``stat_reset`` and ``drop_reset``

@@ -211,8 +211,10 @@ timer checks the paths between them as synchronous, with 714 ps from a ``clk``
 edge to the next ``axi_clk`` edge. The ``axi_clk`` period is exactly twice that
 of ``clk``, because the timer finds no common period for 714.29 and 1,428.57 ps
 and would time the crossings against a 0.01 ps window. Every crossing to or
-from ``tap_tck`` passes a two-flop synchronizer and is bounded by
-``set_max_delay`` of 700 ps, with hold not checked. In shift both ``clk`` and
+from ``tap_tck`` goes through ``ppu_sync`` or is held data qualified by a
+synchronized flag (the memory test status), and ``SCAN_CFG`` is set before
+capture and held. These paths are bounded by ``set_max_delay`` of 700 ps at
+1.4 GHz and 610 ps at 1.6 GHz, with hold not checked. In shift both ``clk`` and
 ``axi_clk`` carry the 200 MHz tester clock.
 
 The two trees were built apart, and the root of ``axi_clk`` was then delayed

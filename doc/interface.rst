@@ -21,8 +21,9 @@ tap_trst_n  south     TAP reset, active low, asynchronous
 
 ``axi_clk`` rises on every other rising edge of ``clk`` at the block boundary,
 so the two domains are synchronous and exchange data without synchronizers.
-``tap_tck`` is asynchronous, and every crossing to or from it goes through a
-two-flop synchronizer.
+``tap_tck`` is asynchronous. Every crossing to or from it goes through a
+two-flop synchronizer or is held data qualified by a synchronized flag (the
+memory test status), and ``SCAN_CFG`` is set before capture and held.
 
 Each reset is asserted and released synchronously to its own clock inside the
 block: the synchronizer's output passes two retiming flops without an
@@ -55,16 +56,21 @@ What each reset does alone:
   releases. A sector whose ``sin_sos`` is sampled on the next edge (the fifth
   with ``rst_n`` high) is taken in full. The contents of the tables and banks are kept. The AXI4-Lite side keeps
   running: ``STATUS.CORE_READY`` reads 0, and table accesses end with SLVERR.
-  The statistics registers keep their values. The TAP keeps running and reads
-  the memory test status as cleared.
+  The statistics registers keep their values, and a sector whose first output
+  beat has left before the core enters reset is counted in them. The TAP keeps
+  running and reads the memory test status as cleared once the clear has
+  crossed into ``tap_tck`` (two or three rising edges of ``tap_tck``), and as
+  the whole earlier result before that.
 * ``axi_aresetn`` clears the AXI4-Lite slave, ``CTRL`` and the statistics registers. An
   access that was in progress is dropped without a response. A table write that
   the core had already taken may have been applied. Sector traffic continues
   unchanged. The slave enters reset on the third rising edge of
   ``axi_clk`` after ``axi_aresetn`` falls, and holds its ready outputs low until
   its reset ends on the fourth rising edge of ``axi_clk`` that samples
-  ``axi_aresetn`` high. An access presented from the first cycle after
-  ``axi_aresetn`` rises is accepted normally once ready rises.
+  ``axi_aresetn`` high. On the two ``axi_clk`` edges before its reset entry
+  the slave works as before, and may complete a handshake or raise a response.
+  An access presented from the first cycle after ``axi_aresetn`` rises is
+  accepted normally once ready rises.
 * ``tap_trst_n`` puts the TAP in Test-Logic-Reset and clears ``MBIST_CTRL`` and
   ``SCAN_CFG``. Entering Test-Logic-Reset through ``tap_tms`` resets the
   instruction register only, and keeps both data registers. A memory test that is running continues to its end, and its
@@ -100,7 +106,11 @@ Rules at the edge:
   anyway with undefined contents in the missing words. Its output timing is
   unchanged.
 * A ``sin_sos`` while the memory test runs is dropped and counted in
-  ``DROPPED``. A ``sin_sos`` during reset is ignored and not counted.
+  ``DROPPED``.
+* A ``sin_sos`` sampled on the last edge before the core enters reset is
+  dropped and counted, and one sampled on the edge before that is accepted or
+  dropped as on any other edge. A ``sin_sos`` sampled from the edge on which
+  the core enters reset until the reset ends is ignored and not counted.
 
 East edge: sector output
 ------------------------
@@ -183,7 +193,10 @@ Address     Name          Type  Fields
 =========== ============= ===== ========================================================
 
 Addresses not in the table end with SLVERR. Writes to RO registers end with
-SLVERR and change nothing. In releases 1.0 and 1.1, 0x01C is not in the table.
+SLVERR and change nothing. Bits that the table does not list read 0. A read of
+a register at 0x000 to 0x01C returns the value held in the ``axi_clk`` cycle
+before the edge on which ``axi_rvalid`` rises. In releases 1.0 and 1.1, 0x01C is
+not in the table.
 
 ``STATUS.CORE_READY`` is 1 once the core's reset has ended (synchronizer and retiming released).
 ``BUSY`` is 1 while a sector is in flight, from the cycle after its ``sin_sos``
@@ -192,9 +205,13 @@ owns the macros, from the start of the first group until the last controller
 is done.
 
 The statistics registers (``SECTORS`` to ``TIMING``) live in the AXI4-Lite
-domain, are cleared only by ``axi_aresetn``, and are always readable. They are
-updated together when a sector's first output beat leaves, and read back within
-two ``axi_clk`` cycles of it. ``LAST`` and ``TIMING`` describe that sector.
+domain, are cleared only by ``axi_aresetn``, and are always readable.
+``SECTORS``, ``FIXED``, ``LAST`` and ``TIMING`` are updated together when a
+sector's first output beat leaves, and read back within two ``axi_clk`` cycles
+of it. ``LAST`` and ``TIMING`` describe that sector. ``DROPPED`` counts each
+drop within two ``axi_clk`` cycles of the edge that samples its ``sin_sos``,
+not with a report. A drop that follows another within two ``clk`` cycles is
+counted two ``clk`` cycles after the one before it.
 ``LAST[12:0]`` saturates at 8,191. A sector passed through with more than 64
 unsatisfied checks reports 0 trials and ``TIMING`` of 0. A sector with no
 unsatisfied check reports 0 trials and start and end of trials at the end of its
@@ -233,8 +250,7 @@ Access rules:
 * The table access rules do not apply: ``CTRL`` accesses are accepted in core
   reset, while a sector is in flight and during the memory test.
 * ``CTRL`` takes a written value on the ``axi_clk`` edge on which
-  ``axi_bvalid`` rises. A read returns the value held in the cycle before the
-  edge on which ``axi_rvalid`` rises.
+  ``axi_bvalid`` rises.
 
 Counting the ``clk`` edge that samples ``sin_sos`` as edge 0, an accepted
 sector takes ``BYPASS`` on edge 1, as ``CTRL`` holds it after edge 0. A write
@@ -302,7 +318,9 @@ A table access (read or write) ends with SLVERR, and changes nothing, when:
 A table write decided in the same ``clk`` cycle as a captured ``sin_sos`` loses
 to the sector and ends with SLVERR, and the sector is processed with the old
 table. A high-half column write that ends with SLVERR leaves the staging
-register as it was. A table access that the core has performed before
+register as it was. A low-half column write is a table access too: while
+accesses are refused it ends with SLVERR and leaves the staging register
+unchanged. A table access that the core has performed before
 ``rst_n`` asserts ends with OKAY, and one that it has not yet performed ends
 with SLVERR. Reads and writes on the two channels may meet on
 the same table word. The order between them is then free: the read returns the
@@ -347,8 +365,11 @@ BYPASS       1111   BYPASS           1       captures 0
 others              BYPASS           1
 ============ ====== ================ ======= ============================================
 
-``MBIST_CTRL`` and ``SCAN_CFG`` update on Update-DR and capture their own
-value. ``MBIST_STATUS`` is read only. Its capture value is:
+``MBIST_CTRL`` and ``SCAN_CFG`` take the shifted value on the falling edge of
+``tap_tck`` in Update-DR, and the instruction register on the falling edge in
+Update-IR, as IEEE 1149.1 states. The new value acts from that edge, also while
+``tap_tck`` stays low. Both data registers capture their own value.
+``MBIST_STATUS`` is read only. Its capture value is:
 
 ======== =================================================================
 Bits     Content
@@ -362,6 +383,8 @@ Bits     Content
 [42:37]  its failing bit (0 to 63, the lowest failing bit of that read)
 ======== =================================================================
 
+Bits 42:26 read 0 while bit 25 is 0, and every bit reads 0 while done is 0.
+
 Test ports
 ^^^^^^^^^^
 
@@ -373,6 +396,8 @@ they are low, even if the TAP was never reset:
 * The synchronized memory test start and the macros' test multiplexer selects
   are gated by ``scan_mbist_en``. A start while ``scan_mbist_en`` is 0 does
   nothing.
+* ``scan_mbist_en`` may change at any time. While no test runs it has no effect
+  on sectors.
 
 ========== ========= ========== =============== =============================
 Mode       scan_mode scan_en    scan_mbist_en   Clocks
@@ -394,12 +419,22 @@ the first sector.
 Memory test
 ^^^^^^^^^^^
 
-With ``scan_mbist_en`` high, a rising edge of ``MBIST_CTRL.start`` (after its
-synchronizer) starts the memory test once the core is idle (no sector in
-flight). A sector that starts in the same cycle wins, and the test waits for
-it to finish. The macros are tested in two groups, the second starting when
-the first is done, with March C- on every macro, both ports of the syndrome
-banks included. Results hold until the next start or ``rst_n``.
+A rising edge of ``MBIST_CTRL.start`` and ``scan_mbist_en`` together (after the
+start's synchronizer) starts the memory test once the core is idle (no sector
+in flight). Raising ``scan_mbist_en`` while start is 1 therefore starts a test.
+A start held at 1 through ``rst_n`` starts no new test. A sector that starts in
+the same cycle wins, and the test waits for it to finish. The macros are tested
+in two groups, the second starting when the first is done, with March C- on
+every macro, both ports of the syndrome banks included.
+
+A start clears done at once. The results (pass, the fail flags and the error
+latches) hold until the test that the start asks for is launched, and a test
+is launched only once the TAP no longer reads done, which takes two or three
+rising edges of ``tap_tck`` and three ``clk`` cycles after done falls. While ``tap_tck`` is stopped with done still
+read high, the launch waits. ``rst_n`` clears done and leaves the results,
+which the TAP then reads as 0. A start while a test runs is kept: done stays 0
+when that test ends, and a second test follows, with ``STATUS.MBIST`` at 0 for
+one cycle or more between the two.
 
 ========= =========================================================
 Group     Macros (index)

@@ -83,7 +83,7 @@ given 256 trials within 5,500 cycles of its last input beat. The budget:
 ====================================== ========================== ===============================
 Phase                                  Cycles                     Bound
 ====================================== ========================== ===============================
-syndrome drain and check scan          60 to 126                  32 words on 8 banks in parallel,
+syndrome drain and check scan          58 to 129                  32 words on 8 banks in parallel,
                                                                   then one queue entry a cycle
 expansion and ranking                  1,400 (2,304 if no read    6,912 syndrome reads on 8
                                        merges)                    banks at about 60% use
@@ -92,6 +92,9 @@ trials                                 600                        8 syndrome rea
 undo                                   100                        64 log entries at most
 total                                  2,160 (3,060 at worst)     5,500
 ====================================== ========================== ===============================
+
+The first row is the design's, from the bench's directed and workload runs on
+the RTL: 58 cycles with no unsatisfied check, 129 with all 64 in one row.
 
 A hard deadline cuts the trial phase short: no trial retires after cycle 8,960
 of the sector, and the outcome is decided from the trials retired by then. The
@@ -195,8 +198,8 @@ From release 2.0 the request path is registered at both ends, for 1.6 GHz:
   can pass a weak candidate to the ranker, which drops it, but never drops a
   strong one. The ranked list is therefore unchanged.
 
-Processing with 64 checks takes 3,365 cycles against 3,253 in release 1.2: 2
-more in the builder and the check scan, the rest in expansion. The commit loop is
+Against release 1.2, processing with 64 checks takes 112 cycles more: 2 in the
+builder and the check scan, the rest in expansion. The commit loop is
 unchanged: in the cycle after a commit the broadcast and the first syndrome
 write take place with reads held, the second write follows with reads held,
 and the first read granted after that meets its bank one edge after the second
@@ -322,8 +325,8 @@ budget is ``32 * LANES`` trials a sector. Each lane costs about 4,200 cells and
 the rest of the block about 69,000 (run R01), so ``LANES`` is 4, the size that
 comes nearest the planned 82,000 instances, with 128 trials a sector. The
 budget table above is the plan's for 8 lanes. With 4 lanes the bench measures
-2,857 cycles from the last input beat to the end of the trials for the sector
-with 64 unsatisfied checks, and 2,856 with all 64 in one row.
+3,365 cycles from the last input beat to the end of the trials for the sector
+with 64 unsatisfied checks, and 2,981 with all 64 in one row (run R27).
 
 Clocks and resets
 -----------------
@@ -333,16 +336,22 @@ in the SoC, with its rising edges on every other ``clk`` rising edge at the
 block boundary. Both are plain clocks on their ports with one origin, so the
 timer checks paths between them as synchronous with one ``clk`` period from a
 ``clk`` edge to the next ``axi_clk`` edge. A signal from ``clk`` to ``axi_clk`` that must be
-seen once is held for 2 ``clk`` cycles.
+seen once is held for 2 ``clk`` cycles. The core's reset clears such an event
+only from its fourth cycle, so that an event started on the edges before the
+reset still runs its two cycles.
 
 The two clock trees are built apart. After the trees are built, the flow delays
 the root of ``axi_clk`` until its mean insertion at SS is within 20 ps of that of
 ``clk``, so that the crossings keep their ``clk`` period.
 
 ``tap_tck`` is asynchronous. Every crossing to or from it goes through
-``ppu_sync`` or is held data qualified by a synchronized flag. In every mode
+``ppu_sync`` or is held data qualified by a synchronized flag. The memory test
+results are such data: the TAP reads them while its synchronized done is high,
+and the sequencer launches a test, which clears them, only once that done,
+brought back into ``clk`` by a second ``ppu_sync``, reads 0. In every mode
 these paths are bounded by ``set_max_delay`` of 700 ps at 1.4 GHz and 610 ps at
-1.6 GHz, with hold not checked.
+1.6 GHz, with hold not checked. The TAP's update registers and instruction
+change on the falling edge of ``tap_tck``, as IEEE 1149.1 states.
 
 Each reset port drives a ``ppu_reset_sync`` in its domain: two flops with an
 asynchronous set, then two retiming flops without one. Logic behind it uses the

@@ -399,6 +399,62 @@ Not covered by the release 2.0 bench:
   (equal totals and lists, done one cycle later) was run outside the project
   and is not committed.
 
+Release 2.1
+-----------
+
+The second bench gets six runs, one for each rule below. ``make bench-second``
+runs them with ``scan_list`` on the RTL at the periods of both grades (0.625 and
+0.7143 ns), and ``make test`` calls it, because the sign-off runs this bench
+only inside its mutant and coverage checks.
+
+================== ============================================================ =========================
+Run                What it checks                                               Specification
+================== ============================================================ =========================
+tap_update         ``MBIST_CTRL.start`` and ``SCAN_CFG[1]`` act from the falling  Interface, TAP
+                   ``tap_tck`` edge in Update-DR while ``tap_tck`` stays low for
+                   1,500 cycles: ``STATUS.MBIST`` reads 1 and ``CORE_READY``
+                   follows ``SCAN_CFG`` (0 to 2 and back) within 40 cycles, and
+                   every read before that edge shows the old value
+stat_reset         a core reset entering on edge 9,217 of a sector, with edge     Interface, statistics and
+                   9,216 on and off an ``axi_clk`` edge: ``SECTORS``, ``FIXED``,  ``rst_n``
+                   ``LAST`` and ``TIMING`` report the sector. Entering on edge
+                   9,216, in both phases, no beat leaves and nothing is counted
+drop_reset         a ``sin_sos`` during a sector, sampled on edge F+1 or F+2       Interface, west edge
+                   before the core enters reset on F+3, in both phases:
+                   ``DROPPED`` is one higher. One sampled on F+3 is not counted
+mbist_reset        after a passing memory test, ``tap_tck`` held low in            Interface, ``rst_n`` and
+                   Select-DR-Scan through an ``rst_n`` pulse of 11 cycles, then    ``MBIST_STATUS``
+                   Capture-DR 50 ``clk`` edges after ``rst_n`` fell: the capture
+                   is 0 or the whole earlier word, and a later capture reads 0
+mbist_reset_fault  the same after a failing test (a read fault in every          as above
+                   reliability bank, select 0): 0 or the whole earlier word with
+                   its fail flags and error latch
+mbist_queue        a second start while a test runs: a capture during the         Interface, memory test
+                   second test reads 0, ``STATUS.MBIST`` falls 10,000 to 12,000
+                   cycles after the first start, and then done and pass read 1
+================== ============================================================ =========================
+
+Each of the six runs fails at both periods on the RTL of release 2.0 and
+passes on that of 2.1, and ``scan_list`` passes on both (run record R29).
+
+Not covered by these runs:
+
+* The instruction register's update on the falling edge in Update-IR cannot be
+  seen at the ports while ``tap_tck`` is held, and no run checks it.
+* ``mbist_reset`` sees the earlier result at its capture, never the cleared
+  one at that point. The later capture checks the cleared one.
+* The launch of a new memory test waits for the last stage of the TAP's done
+  synchronizer only. A start that does not pass through the TAP's update
+  (``scan_mbist_en`` rising while start is 1) within one ``tap_tck`` cycle of
+  the end of a test can still find the first stage high, and one capture may
+  then show done with the new test's flags. This follows from the structure
+  and was not simulated.
+* A drop queued behind two others when the core enters reset is lost, since
+  the event registers clear from the fourth cycle of the reset. No run sends
+  three ``sin_sos`` on consecutive edges before a reset.
+* In the sign-off's simulator a failing check of the second bench stops the
+  run at its first error, so its log lists one error only.
+
 Notes
 -----
 

@@ -45,7 +45,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # AXI CLOCK ROOT DELAY
-# The two trees are built apart, while their crossings are timed at 714 ps on the same edge. The axi_clk
+# The two trees are built apart, while their crossings are timed at one clk period on the same edge. The axi_clk
 # root gets delay buffers until its mean insertion at SS is within the allowed gap of that of clk.
 # The clk tree is left as built, so its mean is taken once.
 set clk_mean [mean_clock_arrival clk ss]

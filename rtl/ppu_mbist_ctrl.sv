@@ -210,23 +210,27 @@ module ppu_mbist_ctrl #(
   end
 
   // ERROR LATCH
+  // The latch is cleared by the start alone. A reset leaves it as it was, because the TAP may still
+  // read it under a done that has not yet fallen in its own domain.
   always_ff @(posedge clk) begin
-    if (reset || start) begin
-      done <= 1'b0;
+    if (start) begin
       fail <= 1'b0;
       err_addr <= '0;
       err_element <= '0;
       err_bit <= '0;
-    end else begin
-      if (check_2 && any_mismatch && !fail) begin
-        fail <= 1'b1;
-        err_addr <= 8'(check_addr_2);
-        err_element <= check_element_2;
-        err_bit <= lowest;
-      end
-      if (finish_2) begin
-        done <= 1'b1;
-      end
+    end else if (check_2 && any_mismatch && !fail) begin
+      fail <= 1'b1;
+      err_addr <= 8'(check_addr_2);
+      err_element <= check_element_2;
+      err_bit <= lowest;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      done <= 1'b0;
+    end else if (finish_2) begin
+      done <= 1'b1;
     end
   end
 

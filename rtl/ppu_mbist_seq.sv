@@ -8,6 +8,7 @@ module ppu_mbist_seq import ppu_pkg::*; (
   output logic [MACROS-1:0] macro_start,
   input  logic [MACROS-1:0] macro_done,
   input  logic [MACROS-1:0] macro_fail,
+  input  logic              done_shown,     // done as the TAP sees it, synchronized back into clk
   output logic              done,
   output logic              pass
 );
@@ -39,6 +40,9 @@ module ppu_mbist_seq import ppu_pkg::*; (
   // seen until then, so that a start held high across a reset does not run the test again.
   // The controllers clear their done flags one cycle after the start pulse, so the pulse cycle
   // itself is never taken as the end of a group.
+  // The TAP reads pass and the controllers' fail flags and error latches as held data while its
+  // synchronized done is high. A reset or a request therefore clears done alone, and a test that
+  // would clear the results is launched only once the TAP no longer shows done.
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= IDLE;
@@ -49,7 +53,6 @@ module ppu_mbist_seq import ppu_pkg::*; (
       macro_start <= '0;
       mbist_active <= 1'b0;
       done <= 1'b0;
-      pass <= 1'b0;
     end else begin
       settled <= {settled[0], 1'b1};
       start_seen <= start | ~settled[1];
@@ -58,7 +61,7 @@ module ppu_mbist_seq import ppu_pkg::*; (
 
       case (phase)
         IDLE: begin
-          if (pending && core_idle) begin
+          if (pending && core_idle && !done_shown) begin
             phase <= FIRST;
             pending <= 1'b0;
             launching <= 1'b1;
@@ -74,10 +77,11 @@ module ppu_mbist_seq import ppu_pkg::*; (
           end
         end
         SECOND: begin
+          // A request taken while the test ran keeps done low for the test that follows.
           if (!launching && second_done) begin
             phase <= IDLE;
             mbist_active <= 1'b0;
-            done <= 1'b1;
+            done <= !pending;
             pass <= ~|macro_fail;
           end
         end
@@ -86,11 +90,10 @@ module ppu_mbist_seq import ppu_pkg::*; (
         end
       endcase
 
-      // A new request clears the old result and waits for the core to go idle.
+      // A new request clears done and waits for the core to go idle.
       if (start && !start_seen) begin
         pending <= 1'b1;
         done <= 1'b0;
-        pass <= 1'b0;
       end
     end
   end

@@ -130,7 +130,9 @@ module ppu_sector_ctrl import ppu_pkg::*; (
   logic        load_done;
 
   assign accept = sos_seen & ~sector_active & ~mbist_active & ~reset;
-  assign drop = sos_seen & ~accept & ~reset;
+  // A sin_sos sampled on the last edge before the core enters reset is decided in the first reset
+  // cycle, and is counted. The link register is cleared from the next edge on.
+  assign drop = sos_seen & ~accept;
   assign busy = sector_active | out_active;
   assign core_idle = ~sector_active & ~out_active & ~sos_seen;
 
@@ -288,15 +290,34 @@ module ppu_sector_ctrl import ppu_pkg::*; (
 
   assign out_fixed = result_ready & result_fixed;
 
+  // EVENT RESET
+  // Each event to the register side stays high for two cycles so that the half-rate register clock
+  // samples it once. Their registers are cleared from the fourth cycle of the core's reset, so that
+  // events started on the edges before it, and a drop queued behind one of them, still run their two
+  // cycles. The minimum reset length covers the delay. Each delay register feeds only the next, so
+  // that the chain keeps the form of a reset synchronizer.
+  logic reset_first;
+  logic reset_second;
+  logic reset_third;
+  logic event_reset;
+
+  always_ff @(posedge clk) begin
+    reset_first <= reset;
+    reset_second <= reset_first;
+    reset_third <= reset_second;
+  end
+
+  assign event_reset = reset & reset_third;
+
   // STATISTICS
-  // Each event stays high for two cycles so that the half-rate register clock samples it once.
+  // A report starts only outside reset, so a first beat that the reset stops is not counted.
   logic stat_second;
   logic stat_event;
 
-  assign stat_event = sector_active & age_last;
+  assign stat_event = sector_active & age_last & ~reset;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (event_reset) begin
       stat_valid <= 1'b0;
       stat_second <= 1'b0;
     end else begin
@@ -321,7 +342,7 @@ module ppu_sector_ctrl import ppu_pkg::*; (
   logic       drop_second;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (event_reset) begin
       drop_pending <= '0;
       drop_second <= 1'b0;
       stat_drop <= 1'b0;

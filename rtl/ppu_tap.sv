@@ -89,7 +89,9 @@ module ppu_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The instruction and the two update registers change on the falling edge of tck in their update state,
+  // as IEEE 1149.1 asks, so that a new value acts while tck is held low there.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -124,7 +126,7 @@ module ppu_tap (
   end
 
   // UPDATE
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_ctrl <= '0;
     end else if (state == UPDATE_DR && instruction == MBIST_CTRL) begin
@@ -132,7 +134,7 @@ module ppu_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       scan_cfg_reg <= '0;
     end else if (state == UPDATE_DR && instruction == SCAN_CFG) begin

@@ -152,6 +152,8 @@ module ppu_top import ppu_pkg::*; (
   logic [MACROS-1:0][5:0] macro_err_bit;
   logic                   mbist_done;
   logic                   mbist_pass;
+  logic                   mbist_done_tck;
+  logic                   mbist_done_shown;
 
   // CORE
   ppu_core u_core (
@@ -348,15 +350,16 @@ module ppu_top import ppu_pkg::*; (
     .macro_start  (macro_start),
     .macro_done   (macro_done),
     .macro_fail   (macro_fail),
+    .done_shown   (mbist_done_shown),
     .done         (mbist_done),
     .pass         (mbist_pass)
   );
 
   // MEMORY TEST STATUS
-  // The fail flags and error latches hold still from done until the next start, so they are read
-  // in the tck domain without a synchronizer once the synchronized done is seen.
+  // Pass, the fail flags and the error latches are read in the tck domain without a synchronizer
+  // while the synchronized done is high. They hold still from done until a new test is launched,
+  // and the sequencer launches one only once that done, brought back into clk, reads low.
   logic        tck_reset;
-  logic        mbist_done_tck;
   logic        selected_fail;
   logic [7:0]  selected_err_addr;
   logic [2:0]  selected_err_element;
@@ -370,6 +373,14 @@ module ppu_top import ppu_pkg::*; (
     .reset    (tck_reset),
     .async_in (mbist_done),
     .sync_out (mbist_done_tck)
+  );
+
+  // No reset, so that the core's reset never joins this crossing ahead of the first stage.
+  ppu_sync u_mbist_shown_sync (
+    .clk      (clk),
+    .reset    (1'b0),
+    .async_in (mbist_done_tck),
+    .sync_out (mbist_done_shown)
   );
 
   always_comb begin

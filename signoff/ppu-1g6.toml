@@ -93,6 +93,18 @@ gated_by = ["scan_mbist_en"]
 reason = "memory test start from the TAP into clk (u_mbist_start_sync, gated ahead of it by scan_mbist_en) and done back into tap_tck (u_mbist_done_sync)"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_done_sync.sync_out"]
+reason = "the TAP's synchronized done back into clk (u_mbist_shown_sync), which holds the launch of a memory test until the TAP no longer reads the held results"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.scan_cfg_reg[1]"]
+to = ["u_core.u_sector_ctrl.reset_first"]
+modes = ["func", "mbist"]
+reason = "SCAN_CFG acts only while scan_mode is 1, which case analysis holds at 0 in these modes; the core's reset then comes from its retiming flops, and the three registers that delay it for the event reset see SCAN_CFG only through the scan bypass"
+
+[[crossing]]
 scheme = "qualified"
 from = ["g_rel[*].u_mem_rel.u_mbist.err_addr", "g_rel[*].u_mem_rel.u_mbist.err_bit", "g_rel[*].u_mem_rel.u_mbist.err_element", "g_rel[*].u_mem_rel.u_mbist.fail",
         "g_syn[*].u_mem_syn.u_mbist.err_addr", "g_syn[*].u_mem_syn.u_mbist.err_bit", "g_syn[*].u_mem_syn.u_mbist.err_element", "g_syn[*].u_mem_syn.u_mbist.fail",
@@ -101,7 +113,7 @@ from = ["g_rel[*].u_mem_rel.u_mbist.err_addr", "g_rel[*].u_mem_rel.u_mbist.err_b
         "u_mem_log.u_mbist.err_addr", "u_mem_log.u_mbist.err_bit", "u_mem_log.u_mbist.err_element", "u_mem_log.u_mbist.fail",
         "u_mbist_seq.pass"]
 to = ["u_tap.dr_shift"]
-reason = "memory test results held still from done until the next start, read into MBIST_STATUS only once the synchronized done is seen"
+reason = "memory test results held still from done until a new test is launched, which waits until the TAP no longer shows done; read into MBIST_STATUS only while the synchronized done is high"
 
 [[crossing]]
 scheme = "reset"
@@ -132,4 +144,5 @@ reason = "in capture the tester drives the resets directly through the scan bypa
 [[extra_bench]]
 top = "ppu_scan_tb"
 files = ["tb/ppu_scan_tb.sv"]
-plusargs = ["+test=scan_list"]
+plusargs = ["+test=scan_list", "+test=tap_update", "+test=stat_reset", "+test=drop_reset", "+test=mbist_reset",
+            "+test=mbist_reset_fault +ppu_fault_rel=77 +ppu_fault_bit=40", "+test=mbist_queue"]
