@@ -2,6 +2,7 @@
 module ppu_core import ppu_pkg::*; (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         reset_retimed, // reset without the scan bypass, for the event reset delay
   input  logic                         reset_early,   // reset as the assertions see it, from the port's fall
 
   input  logic                         sin_valid,
@@ -344,6 +345,7 @@ module ppu_core import ppu_pkg::*; (
   ppu_sector_ctrl u_sector_ctrl (
     .clk              (clk),
     .reset            (reset),
+    .reset_retimed    (reset_retimed),
     .reset_early           (reset_early),
     .sos_seen         (sos_seen),
     .accept           (accept),

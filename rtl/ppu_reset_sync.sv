@@ -6,6 +6,7 @@ module ppu_reset_sync (
   input  logic scan_mode,
   input  logic hold_released,
   output logic reset,
+  output logic reset_retimed, // the retiming output without the scan bypass
   output logic reset_early    // for the design's assertions: high from the port's fall to the release
 );
 
@@ -39,6 +40,7 @@ module ppu_reset_sync (
   // SCAN BYPASS
   // In scan the flops are bypassed so that the tester controls the reset directly.
   assign reset = scan_mode ? (~reset_n_in & ~hold_released) : retime_second;
+  assign reset_retimed = retime_second;
 
   // The assertions are off from the moment the port falls, since the registers may hold power-up values
   // until the retimed reset arrives. No logic reads this output.

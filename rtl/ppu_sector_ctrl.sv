@@ -2,6 +2,7 @@
 module ppu_sector_ctrl import ppu_pkg::*; (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         reset_retimed, // reset without the scan bypass
   input  logic                         reset_early,   // for the assertions only
 
   // WEST
@@ -294,15 +295,15 @@ module ppu_sector_ctrl import ppu_pkg::*; (
   // Each event to the register side stays high for two cycles so that the half-rate register clock
   // samples it once. Their registers are cleared from the fourth cycle of the core's reset, so that
   // events started on the edges before it, and a drop queued behind one of them, still run their two
-  // cycles. The minimum reset length covers the delay. Each delay register feeds only the next, so
-  // that the chain keeps the form of a reset synchronizer.
+  // cycles. The minimum reset length covers the delay. The delay registers take the retiming flop's
+  // output, not the reset with its scan bypass, so that no path from the reset port reaches them.
   logic reset_first;
   logic reset_second;
   logic reset_third;
   logic event_reset;
 
   always_ff @(posedge clk) begin
-    reset_first <= reset;
+    reset_first <= reset_retimed;
     reset_second <= reset_first;
     reset_third <= reset_second;
   end

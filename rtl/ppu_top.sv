@@ -69,6 +69,7 @@ module ppu_top import ppu_pkg::*; (
 
   // RESETS
   logic core_reset;
+  logic core_reset_retimed;
   logic core_reset_early;
   logic axi_reset;
 
@@ -78,6 +79,7 @@ module ppu_top import ppu_pkg::*; (
     .scan_mode     (scan_mode),
     .hold_released (reset_held_released),
     .reset         (core_reset),
+    .reset_retimed (core_reset_retimed),
     .reset_early   (core_reset_early)
   );
 
@@ -87,6 +89,7 @@ module ppu_top import ppu_pkg::*; (
     .scan_mode     (scan_mode),
     .hold_released (reset_held_released),
     .reset         (axi_reset),
+    .reset_retimed (),
     .reset_early   ()
   );
 
@@ -159,6 +162,7 @@ module ppu_top import ppu_pkg::*; (
   ppu_core u_core (
     .clk              (clk),
     .reset            (core_reset),
+    .reset_retimed    (core_reset_retimed),
     .reset_early      (core_reset_early),
     .sin_valid        (sin_valid),
     .sin_sos          (sin_sos),

@@ -98,13 +98,6 @@ from = ["u_mbist_done_sync.sync_out"]
 reason = "the TAP's synchronized done back into clk (u_mbist_shown_sync), which holds the launch of a memory test until the TAP no longer reads the held results"
 
 [[crossing]]
-scheme = "static"
-from = ["u_tap.scan_cfg_reg[1]"]
-to = ["u_core.u_sector_ctrl.reset_first"]
-modes = ["func", "mbist"]
-reason = "SCAN_CFG acts only while scan_mode is 1, which case analysis holds at 0 in these modes; the core's reset then comes from its retiming flops, and the three registers that delay it for the event reset see SCAN_CFG only through the scan bypass"
-
-[[crossing]]
 scheme = "qualified"
 from = ["g_rel[*].u_mem_rel.u_mbist.err_addr", "g_rel[*].u_mem_rel.u_mbist.err_bit", "g_rel[*].u_mem_rel.u_mbist.err_element", "g_rel[*].u_mem_rel.u_mbist.fail",
         "g_syn[*].u_mem_syn.u_mbist.err_addr", "g_syn[*].u_mem_syn.u_mbist.err_bit", "g_syn[*].u_mem_syn.u_mbist.err_element", "g_syn[*].u_mem_syn.u_mbist.fail",
