@@ -10,4 +10,5 @@ foreach memory {fakeram_256x64 fakeregfile_32x46 fakeram7_128x64 fakeram7_256x32
 read_def [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "build/flow/$::env(STAGE).def"}]
 
 # The supply grid would hide the cells, so it is left out of the picture.
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_OUT)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_OUT)
