@@ -18,6 +18,20 @@ global_placement -timing_driven -routability_driven -virtual_cts -incremental -d
 # constraints, so they get a buffer tree like any other net.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# The repairs of this and the later stages remove and add buffers, and may hang logic straight on a port
+# net (tap_trst_n lost its buffer so). The port nets outside the clock trees are held as they are.
+set clock_ports {clk axi_clk tap_tck}
+set held 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[lsearch -exact $clock_ports [$bterm getName]] < 0 && [$net getSigType] eq "SIGNAL"} {
+        $net setDoNotTouch 1
+        incr held
+    }
+}
+puts "Port buffers: $held port nets held"
+
 repair_design
 
 # SETUP REPAIR
