@@ -3,8 +3,9 @@ Actinolite-PPU integration notes
 
 ``ppu_top`` is one flat block of 243.972 by 153.36 um in ASAP7 with 23 SRAM
 macros, timed at 1.6 GHz and at 1.4 GHz at SS (0.63 V, 100 C). Changes in
-release 2.0 below gives what release 2.0 changes and its figures, from run R27,
-which the release run R28 repeated with the same layout and figures.
+release 2.1 below gives what release 2.1 changes and its figures, from run R29.
+Changes in release 2.0 gives what release 2.0 changed, from run R27, which the
+release run R28 repeated with the same layout and figures.
 The other views and figures below are those of run R23 unless a row names
 another run, and apply to release 1.2 except where Changes in release 1.2 says
 otherwise. R23 is the run of the 1.1
@@ -17,6 +18,36 @@ runs R19 and R20 on the same layout and figures. Signal pins sit on the die
 edges that Interface gives each port, on M4 at the west and east and on M5 at
 the north and south. M8 and M9 hold the supply mesh and no signals, and the
 abstract obstructs both layers over the whole block.
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 mends five faults of the 2.0 RTL and is laid out anew from the RTL
+in the die and pins of release 1.0. Release 2.1 is ``23cebac``, signed off at
+both grades by run R29 (``make signoff SIGNOFF_FLAGS=--record``). For the chip
+this means:
+
+* TAP. ``MBIST_CTRL``, ``SCAN_CFG`` and the instruction take their new value on
+  the falling ``tap_tck`` edge in Update-DR and Update-IR, as IEEE 1149.1
+  states. A tester that stops ``tap_tck`` in Update-DR now starts the memory
+  test or sets the scan configuration from that edge, about half a ``tap_tck``
+  cycle earlier than in 2.0 otherwise.
+* Memory test. ``rst_n`` and a new start clear done alone. A test that follows
+  a finished one is launched once the TAP no longer reads done, which takes two
+  or three ``tap_tck`` rising edges, so ``tap_tck`` must run for it. A start
+  while a test runs starts a second test after it, and ``MBIST_STATUS`` reads
+  0 until that one ends. The test took 5,295 cycles from the start to
+  the result through the TAP on the routed netlist at 1.4 GHz and
+  5,240 at 1.6 GHz.
+* Statistics. A sector whose first output beat leaves on the edge before the
+  core enters reset is counted, and a ``sin_sos`` on either of the two edges
+  before it is counted in ``DROPPED``, as the interface note states.
+* Views. Every hand-off view is new. Setup at SS is +20.8 ps at 1.6 GHz and
+  +94.9 ps at 1.4 GHz, hold +9.8 ps. Mean ``clk`` insertion at the port
+  registers is 383.4 ps at SS and 215.3 ps at FF, with 5,506 hold buffers.
+  The 24 chains hold 854 or 855 flops with 7 lockup latches, and the 1,001
+  spare cells stand in 77 groups of 13; ``ppu_top.chains`` and
+  ``ppu_top.spares`` are new.
 
 Changes in release 2.0
 ----------------------

@@ -410,32 +410,39 @@ only inside its mutant and coverage checks.
 ================== ============================================================ =========================
 Run                What it checks                                               Specification
 ================== ============================================================ =========================
-tap_update         ``MBIST_CTRL.start`` and ``SCAN_CFG[1]`` act from the falling  Interface, TAP
-                   ``tap_tck`` edge in Update-DR while ``tap_tck`` stays low for
-                   1,500 cycles: ``STATUS.MBIST`` reads 1 and ``CORE_READY``
-                   follows ``SCAN_CFG`` (0 to 2 and back) within 40 cycles, and
-                   every read before that edge shows the old value
-stat_reset         a core reset entering on edge 9,217 of a sector, with edge     Interface, statistics and
-                   9,216 on and off an ``axi_clk`` edge: ``SECTORS``, ``FIXED``,  ``rst_n``
-                   ``LAST`` and ``TIMING`` report the sector. Entering on edge
-                   9,216, in both phases, no beat leaves and nothing is counted
-drop_reset         a ``sin_sos`` during a sector, sampled on edge F+1 or F+2       Interface, west edge
+tap_update         ``MBIST_CTRL.start`` and ``SCAN_CFG[1]`` act from the        Interface, TAP
+                   falling ``tap_tck`` edge in Update-DR while ``tap_tck``
+                   stays low for 1,500 cycles: ``STATUS.MBIST`` reads 1 and
+                   ``CORE_READY`` follows ``SCAN_CFG`` (0 to 2 and back) within
+                   40 cycles, and every read before that edge shows the old
+                   value
+stat_reset         a core reset entering on edge 9,217 of a sector, with edge   Interface, statistics and
+                   9,216 on and off an ``axi_clk`` edge: ``SECTORS``,           ``rst_n``
+                   ``FIXED``, ``LAST`` and ``TIMING`` report the sector.
+                   Entering on edge 9,216, in both phases, no beat leaves and
+                   nothing is counted
+drop_reset         a ``sin_sos`` during a sector, sampled on edge F+1 or F+2    Interface, west edge
                    before the core enters reset on F+3, in both phases:
                    ``DROPPED`` is one higher. One sampled on F+3 is not counted
-mbist_reset        after a passing memory test, ``tap_tck`` held low in            Interface, ``rst_n`` and
-                   Select-DR-Scan through an ``rst_n`` pulse of 11 cycles, then    ``MBIST_STATUS``
-                   Capture-DR 50 ``clk`` edges after ``rst_n`` fell: the capture
-                   is 0 or the whole earlier word, and a later capture reads 0
-mbist_reset_fault  the same after a failing test (a read fault in every          as above
-                   reliability bank, select 0): 0 or the whole earlier word with
-                   its fail flags and error latch
-mbist_queue        a second start while a test runs: a capture during the         Interface, memory test
+mbist_reset        after a passing memory test, ``tap_tck`` held low in Select- Interface, ``rst_n`` and
+                   DR-Scan through an ``rst_n`` pulse of 11 cycles, then        ``MBIST_STATUS``
+                   Capture-DR 50 ``clk`` edges after ``rst_n`` fell: the
+                   capture is 0 or the whole earlier word, and a later capture
+                   reads 0
+mbist_reset_fault  the same after a failing test (a read fault in every         as above
+                   reliability bank, select 0): 0 or the whole earlier word
+                   with its fail flags and error latch
+mbist_queue        a second start while a test runs: a capture during the       Interface, memory test
                    second test reads 0, ``STATUS.MBIST`` falls 10,000 to 12,000
                    cycles after the first start, and then done and pass read 1
 ================== ============================================================ =========================
 
 Each of the six runs fails at both periods on the RTL of release 2.0 and
 passes on that of 2.1, and ``scan_list`` passes on both (run record R29).
+
+The mutant draw on the 2.1 RTL is that of 2.0, with the same survivors: 26 of
+30 and 17 of 20 control mutants with both benches, 21 of 30 by the locked bench
+alone (R29, both grades).
 
 Not covered by these runs:
 

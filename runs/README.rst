@@ -39,6 +39,7 @@ R26   eco 565e2c4  sign-off  100,159          +13.8 so  0          +12.9 so  0  
 M0    ee66d36      timing    100,142          -61.1 so  -2.01 so   +9.7 so   0          --     36,562 core
 R27   567a385      sign-off  104,103          +24.4 so  0          +10.1 so  0          0      36,562 core
 R28   567a385      sign-off  104,103          +24.4 so  0          +10.1 so  0          0      36,562 core
+R29   23cebac      sign-off  104,717          +20.8 so  0          +9.8 so   0          0      36,562 core
 ===== ============ ========= ================ ========= ========== ========= ========== ====== ============
 
 Records: ``r01_lanes.rst``, ``r02_first_place.rst``, ``r03_place_repair.rst``,
@@ -117,3 +118,9 @@ passing at both grades.
 On R28's layout a run with ``--release`` failed ``mutants`` alone (the locked
 bench counts alone there), and seven more DRC draws (seeds 2 to 8) passed and
 took the windows read to 264 of 400 (``r28_signoff.txt``).
+R29 (``r29_release_2_1.rst``, ``r29_signoff.txt``, picture ``r29_route.png``)
+is the ``make signoff SIGNOFF_FLAGS=--record`` of ``23cebac``, release 2.1, in a
+working checkout: the RTL mends of 2.1 on a new layout, ``SIGNOFF PASS`` at
+1.6 GHz and at 1.4 GHz with every own check passing. Its record gives the four
+trial layouts before it, two of which failed the crossing check, one the reset
+reach check and one the port buffer item of the sign-off.
