@@ -44,7 +44,7 @@ module ppu_axi_regs import ppu_pkg::*; (
   input  logic [11:0] stat_trials,
   input  logic [15:0] stat_trial_start,
   input  logic [15:0] stat_trial_end,
-  input  logic        stat_drop,
+  input  logic [1:0]  stat_drop,            // drops to add on this edge
 
   output logic        ctrl_bypass
 );
@@ -112,8 +112,8 @@ module ppu_axi_regs import ppu_pkg::*; (
   always_ff @(posedge axi_clk) begin
     if (reset) begin
       dropped <= '0;
-    end else if (stat_drop) begin
-      dropped <= dropped + 32'd1;
+    end else if (stat_drop != 2'd0) begin
+      dropped <= dropped + 32'(stat_drop);
     end
   end
 

@@ -59,7 +59,7 @@ module ppu_core import ppu_pkg::*; (
   output logic [11:0]                  stat_trials,
   output logic [15:0]                  stat_trial_start,
   output logic [15:0]                  stat_trial_end,
-  output logic                         stat_drop,
+  output logic [1:0]                   stat_drop,
 
   output logic                         core_idle,
   input  logic                         mbist_active,

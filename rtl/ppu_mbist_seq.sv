@@ -8,7 +8,7 @@ module ppu_mbist_seq import ppu_pkg::*; (
   output logic [MACROS-1:0] macro_start,
   input  logic [MACROS-1:0] macro_done,
   input  logic [MACROS-1:0] macro_fail,
-  input  logic              done_shown,     // done as the TAP sees it, synchronized back into clk
+  input  logic              done_shown,     // the TAP's done synchronizer output, back in clk
   output logic              done,
   output logic              pass
 );
@@ -28,6 +28,7 @@ module ppu_mbist_seq import ppu_pkg::*; (
   logic [1:0] settled;
   logic       start_seen;
   logic       pending;
+  logic [1:0] request_wait;
   logic       launching;
   logic       first_done;
   logic       second_done;
@@ -40,15 +41,18 @@ module ppu_mbist_seq import ppu_pkg::*; (
   // seen until then, so that a start held high across a reset does not run the test again.
   // The controllers clear their done flags one cycle after the start pulse, so the pulse cycle
   // itself is never taken as the end of a group.
-  // The TAP reads pass and the controllers' fail flags and error latches as held data while its
-  // synchronized done is high. A reset or a request therefore clears done alone, and a test that
-  // would clear the results is launched only once the TAP no longer shows done.
+  // The TAP reads pass and the controllers' fail flags and error latches as held data, and takes done
+  // only once its synchronizer has held it for a whole tck cycle. A reset or a request therefore
+  // clears done alone. A launch clears the results, so it waits until done_shown reads 0 from a sample
+  // taken after done fell, from the third cycle after the request on. The TAP can then no longer take
+  // the old done, even from a tck edge just before the request.
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= IDLE;
       settled <= '0;
       start_seen <= 1'b1;
       pending <= 1'b0;
+      request_wait <= '0;
       launching <= 1'b0;
       macro_start <= '0;
       mbist_active <= 1'b0;
@@ -58,10 +62,13 @@ module ppu_mbist_seq import ppu_pkg::*; (
       start_seen <= start | ~settled[1];
       launching <= 1'b0;
       macro_start <= '0;
+      if (request_wait != 2'd0) begin
+        request_wait <= request_wait - 2'd1;
+      end
 
       case (phase)
         IDLE: begin
-          if (pending && core_idle && !done_shown) begin
+          if (pending && core_idle && !done_shown && request_wait == 2'd0) begin
             phase <= FIRST;
             pending <= 1'b0;
             launching <= 1'b1;
@@ -93,6 +100,7 @@ module ppu_mbist_seq import ppu_pkg::*; (
       // A new request clears done and waits for the core to go idle.
       if (start && !start_seen) begin
         pending <= 1'b1;
+        request_wait <= 2'd2;
         done <= 1'b0;
       end
     end

@@ -105,7 +105,7 @@ module ppu_sector_ctrl import ppu_pkg::*; (
   output logic [11:0]                  stat_trials,
   output logic [15:0]                  stat_trial_start,
   output logic [15:0]                  stat_trial_end,
-  output logic                         stat_drop,
+  output logic [1:0]                   stat_drop,
 
   output logic                         core_idle,
   input  logic                         mbist_active,
@@ -294,7 +294,7 @@ module ppu_sector_ctrl import ppu_pkg::*; (
   // EVENT RESET
   // Each event to the register side stays high for two cycles so that the half-rate register clock
   // samples it once. Their registers are cleared from the fourth cycle of the core's reset, so that
-  // events started on the edges before it, and a drop queued behind one of them, still run their two
+  // events started on the edges before it, and a drop decided in its first cycle, still run their two
   // cycles. The minimum reset length covers the delay. The delay registers take the retiming flop's
   // output, not the reset with its scan bypass, so that no path from the reset port reaches them.
   logic reset_first;
@@ -338,29 +338,17 @@ module ppu_sector_ctrl import ppu_pkg::*; (
   end
 
   // DROPS
-  // Drops closer together than two cycles wait their turn, so every one of them is counted.
-  logic [2:0] drop_pending;
-  logic       drop_second;
+  // Each drop is held in the count for two cycles, so exactly one axi_clk edge adds it. Drops on
+  // successive edges overlap in the count, which then reads 2, so no drop waits for another.
+  logic drop_last;
 
   always_ff @(posedge clk) begin
     if (event_reset) begin
-      drop_pending <= '0;
-      drop_second <= 1'b0;
-      stat_drop <= 1'b0;
-    end else if (stat_drop && !drop_second) begin
-      drop_second <= 1'b1;
-      if (drop && drop_pending != 3'd7) begin
-        drop_pending <= drop_pending + 3'd1;
-      end
-    end else if (drop || drop_pending != 3'd0) begin
-      stat_drop <= 1'b1;
-      drop_second <= 1'b0;
-      if (!drop) begin
-        drop_pending <= drop_pending - 3'd1;
-      end
+      drop_last <= 1'b0;
+      stat_drop <= '0;
     end else begin
-      stat_drop <= 1'b0;
-      drop_second <= 1'b0;
+      drop_last <= drop;
+      stat_drop <= 2'(drop) + 2'(drop_last);
     end
   end
 

@@ -139,7 +139,7 @@ module ppu_top import ppu_pkg::*; (
   logic [11:0] stat_trials;
   logic [15:0] stat_trial_start;
   logic [15:0] stat_trial_end;
-  logic        stat_drop;
+  logic [1:0]  stat_drop;
 
   logic        core_idle;
   logic        core_busy;
@@ -156,6 +156,7 @@ module ppu_top import ppu_pkg::*; (
   logic                   mbist_done;
   logic                   mbist_pass;
   logic                   mbist_done_tck;
+  logic                   mbist_done_held;
   logic                   mbist_done_shown;
 
   // CORE
@@ -361,8 +362,10 @@ module ppu_top import ppu_pkg::*; (
 
   // MEMORY TEST STATUS
   // Pass, the fail flags and the error latches are read in the tck domain without a synchronizer
-  // while the synchronized done is high. They hold still from done until a new test is launched,
-  // and the sequencer launches one only once that done, brought back into clk, reads low.
+  // while the synchronized done is high on two tck edges in a row. They hold still from done until a
+  // new test is launched. The sequencer launches one only once the synchronizer output, brought back
+  // into clk, reads low after done fell, so a done that the synchronizer holds for one edge alone
+  // never reaches MBIST_STATUS.
   logic        tck_reset;
   logic        selected_fail;
   logic [7:0]  selected_err_addr;
@@ -387,6 +390,10 @@ module ppu_top import ppu_pkg::*; (
     .sync_out (mbist_done_shown)
   );
 
+  always_ff @(posedge tap_tck) begin
+    mbist_done_held <= mbist_done_tck;
+  end
+
   always_comb begin
     selected_fail = 1'b0;
     selected_err_addr = '0;
@@ -404,7 +411,7 @@ module ppu_top import ppu_pkg::*; (
 
   always_comb begin
     mbist_status = '0;
-    if (mbist_done_tck) begin
+    if (mbist_done_tck && mbist_done_held) begin
       mbist_status[0] = 1'b1;
       mbist_status[1] = mbist_pass;
       mbist_status[24:2] = macro_fail;

@@ -93,7 +93,7 @@ reason = "memory test start from the TAP into clk (u_mbist_start_sync, gated ahe
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist_done_sync.sync_out"]
-reason = "the TAP's synchronized done back into clk (u_mbist_shown_sync), which holds the launch of a memory test until the TAP no longer reads the held results"
+reason = "the TAP's synchronized done back into clk (u_mbist_shown_sync); a memory test is launched only once it reads 0 from a sample taken after done fell, so the TAP, which reads done only after two tap_tck edges in a row, can no longer read the results that the launch clears"
 
 [[crossing]]
 scheme = "qualified"
@@ -104,7 +104,7 @@ from = ["g_rel[*].u_mem_rel.u_mbist.err_addr", "g_rel[*].u_mem_rel.u_mbist.err_b
         "u_mem_log.u_mbist.err_addr", "u_mem_log.u_mbist.err_bit", "u_mem_log.u_mbist.err_element", "u_mem_log.u_mbist.fail",
         "u_mbist_seq.pass"]
 to = ["u_tap.dr_shift"]
-reason = "memory test results held still from done until a new test is launched, which waits until the TAP no longer shows done; read into MBIST_STATUS only while the synchronized done is high"
+reason = "memory test results held still from done until a new test is launched, which waits until the TAP can no longer read done; read into MBIST_STATUS only while the synchronized done has been high on two tap_tck edges in a row"
 
 [[crossing]]
 scheme = "reset"
@@ -136,4 +136,6 @@ reason = "in capture the tester drives the resets directly through the scan bypa
 top = "ppu_scan_tb"
 files = ["tb/ppu_scan_tb.sv"]
 plusargs = ["+test=scan_list", "+test=tap_update", "+test=stat_reset", "+test=drop_reset", "+test=mbist_reset",
-            "+test=mbist_reset_fault +ppu_fault_rel=77 +ppu_fault_bit=40", "+test=mbist_queue"]
+            "+test=mbist_reset_fault +ppu_fault_rel=77 +ppu_fault_bit=40", "+test=mbist_queue", "+test=drop_burst",
+            "+test=mbist_done_race +ppu_fault_rel=77 +ppu_fault_bit=40",
+            "+test=mbist_done_race_late +ppu_fault_rel=77 +ppu_fault_bit=40"]

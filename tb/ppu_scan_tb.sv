@@ -497,8 +497,12 @@ module ppu_scan_tb;
     tap_dr(6, {58'd0, 5'(select), start}, captured);
   endtask
 
+  // Done reaches MBIST_STATUS from the fifth rising tap_tck edge after STATUS.MBIST falls, so two edges
+  // in Run-Test/Idle come ahead of the three that lead to the capture.
   task automatic mbist_status_read(output logic [42:0] status);
     logic [63:0] captured;
+    bit tdo;
+    repeat (2) tap_step(1'b0, 1'b0, tdo);
     tap_dr(MBIST_STATUS_BITS, '0, captured);
     status = captured[42:0];
   endtask
@@ -809,6 +813,84 @@ module ppu_scan_tb;
     drop_before_reset(3, 1'b1, 0);
   endtask
 
+  // TEST DROP_BURST
+  // Four sin_sos on consecutive edges during a sector, the first of them lead edges before the core enters
+  // reset on edge E, so rst_n falls just after E-3. Every one sampled before E is a drop and must be counted,
+  // also while the counts of the ones before it are still queued.
+  task automatic drop_burst(input int lead, input bit axi_edge, input int increase, output bit bad);
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    string last;
+    string verdict;
+    int start;
+    int fall;
+    axi_read(ADDR_DROPPED, dropped_before);
+    next_edge(1'b1, start);
+    send_beats(0, start);
+    read_check(ADDR_STATUS, 32'h3, "STATUS with a sector in flight");
+    fall = start + 3200;
+    if (((fall + 3 - start) % 2 == 0) != axi_edge) fall++;
+    fork
+      begin
+        wait_edge(fall + 1);
+        pulse_rst_n(12);
+      end
+      begin
+        wait_edge(fall + 3 - lead);
+        repeat (4) begin
+          sin_valid = 1'b1;
+          sin_sos = 1'b1;
+          sin_data = in_mem[SECTOR_BEATS];
+          @(negedge clk);
+        end
+        sin_valid = 1'b0;
+        sin_sos = 1'b0;
+        sin_data = '0;
+      end
+    join
+    repeat (30) @(negedge clk);
+    axi_read(ADDR_DROPPED, dropped_after);
+    bad = dropped_after - dropped_before !== increase;
+    last = lead == 3 ? "E" : $sformatf("E-%0d", lead - 3);
+    verdict = "";
+    if (bad) verdict = ", WRONG";
+    $display("sin_sos on edges E-%0d to %s, E (sector edge %0d) %s: DROPPED %0d to %0d, expected %0d more%s",
+             lead, last, fall + 3 - start, phase_name(axi_edge), dropped_before, dropped_after, increase, verdict);
+  endtask
+
+  // The failures are raised after the last sub-case, because a simulator that stops at the first error would
+  // otherwise hide the figures of the others.
+  task automatic run_drop_burst();
+    bit bad;
+    int wrong;
+    load_tables();
+    watching = 1'b1;
+    wrong = 0;
+    for (int lead = 3; lead <= 5; lead++) begin
+      for (int phase = 1; phase >= 0; phase--) begin
+        drop_burst(lead, phase == 1, lead == 3 ? 3 : 4, bad);
+        if (bad) wrong++;
+      end
+    end
+    if (wrong > 0) fail($sformatf("DROPPED wrong in %0d of 6 bursts before a core reset", wrong));
+  endtask
+
+  // FAULT RESULT
+  // Every reliability bank fails in the read of element 1, and select 0 shows bank 0.
+  function automatic bit fault_result(output logic [42:0] expected);
+    int fault_address;
+    int fault_bit;
+    expected = '0;
+    if (!$value$plusargs("ppu_fault_rel=%d", fault_address)) fault_address = -1;
+    if (!$value$plusargs("ppu_fault_bit=%d", fault_bit)) fault_bit = -1;
+    if (fault_address < 0 || fault_address > 255 || fault_bit < 0 || fault_bit > 63) begin
+      fail($sformatf("%s needs +ppu_fault_rel and +ppu_fault_bit", test_name));
+      return 1'b0;
+    end
+    expected = {6'(fault_bit), 3'd1, 8'(fault_address), 1'b1, 23'h000FFF, 1'b0, 1'b1};
+    return 1'b1;
+  endfunction
+
   // TEST MBIST_RESET
   // tap_tck is held low in Select-DR-Scan through a core reset, and MBIST_STATUS is captured on the second
   // rising edge after it runs again, before the clear can have crossed into tap_tck. The capture must be a
@@ -818,22 +900,11 @@ module ppu_scan_tb;
     logic [42:0] status;
     logic [42:0] expected;
     logic [63:0] captured;
-    int fault_address;
-    int fault_bit;
     int seen;
     int fall;
     bit tdo;
     expected = 43'h3;
-    if (fault) begin
-      if (!$value$plusargs("ppu_fault_rel=%d", fault_address)) fault_address = -1;
-      if (!$value$plusargs("ppu_fault_bit=%d", fault_bit)) fault_bit = -1;
-      if (fault_address < 0 || fault_address > 255 || fault_bit < 0 || fault_bit > 63) begin
-        fail("mbist_reset_fault needs +ppu_fault_rel and +ppu_fault_bit");
-        return;
-      end
-      // every reliability bank fails in the read of element 1, and select 0 shows bank 0
-      expected = {6'(fault_bit), 3'd1, 8'(fault_address), 1'b1, 23'h000FFF, 1'b0, 1'b1};
-    end
+    if (fault && !fault_result(expected)) return;
     tap_logic_reset();
     scan_mbist_en = 1'b1;
     tap_ir(IR_MBIST_CTRL);
@@ -915,6 +986,78 @@ module ppu_scan_tb;
     scan_mbist_en = 1'b0;
   endtask
 
+  // TEST MBIST_DONE_RACE
+  // tap_tck stops low in Run-Test/Idle while a failing test runs, so the TAP's done synchronizer still holds
+  // 0 when the test ends. tap_tck then runs again to a capture on its third rising edge, and scan_mbist_en
+  // is low on the first two clk edges after rising edge 1 (Select-DR-Scan), or edge 2 (Capture-DR) when
+  // late is set. Its rise is a new start while MBIST_CTRL.start is 1. At that point the first stage of the
+  // synchronizer holds done and the second does not yet, or both do. The capture must be the whole
+  // earlier result or 0.
+  task automatic run_mbist_done_race(input bit late);
+    logic [42:0] expected;
+    logic [42:0] status;
+    logic [63:0] captured;
+    int release_edge;
+    int low_edge;
+    int start;
+    int rise;
+    int seen;
+    bit tdo;
+    if (!fault_result(expected)) return;
+    tap_logic_reset();
+    scan_mbist_en = 1'b1;
+    tap_ir(IR_MBIST_CTRL);
+    mbist_ctrl_write(0, 1'b0);
+    mbist_ctrl_write(0, 1'b1);
+
+    // tap_tck held in Run-Test/Idle
+    tap_ir(IR_MBIST_STATUS);
+    tck_hold();
+    wait_status(MBIST, 1'b1, 400, "memory test start", seen);
+    wait_status(MBIST, 1'b0, MBIST_MAX_CYCLES + 400, "memory test end", seen);
+
+    // new start after rising edge 1 or 2
+    // tap_tck is released on a falling clk edge, so that its next rising edges stay clear of the rising
+    // clk edges and the first clk edge after each is unambiguous.
+    align_clk();
+    release_edge = cyc;
+    tck_release(1'b1);
+    if (late) tap_step(1'b0, 1'b0, tdo);
+    low_edge = cyc;
+    scan_mbist_en = 1'b0;
+    wait_edge(low_edge + 2);
+    scan_mbist_en = 1'b1;
+    start = low_edge + 2;
+
+    // capture on rising edge 3
+    fork
+      wait_status(MBIST, 1'b1, 400, "second memory test start", rise);
+      begin
+        if (!late) tap_step(1'b0, 1'b0, tdo);
+        tap_dr_shift(MBIST_STATUS_BITS, '0, captured);
+        tap_step(1'b0, 1'b0, tdo);
+      end
+    join
+    status = captured[42:0];
+    $display("tap_tck rising edge 1 before clk edge %0d, scan_mbist_en low on clk edges %0d and %0d, high again on %0d, capture on rising edge 3 before clk edge %0d: MBIST_STATUS %h",
+             release_edge, low_edge, low_edge + 1, start, capture_edge, status);
+    $display("STATUS.MBIST read 1 %0d cycles after the new start", rise - start);
+    if (status !== '0 && status !== expected)
+      fail($sformatf("MBIST_STATUS captured %h with the new start after rising edge %0d, neither 0 nor %h", status,
+                     late ? 2 : 1, expected));
+
+    // result of the new test
+    wait_status(MBIST, 1'b0, MBIST_MAX_CYCLES + 400, "second memory test end", seen);
+    mbist_status_read(status);
+    if (status !== expected)
+      fail($sformatf("MBIST_STATUS %h after the second test, expected %h", status, expected));
+    else
+      $display("second test ended %0d cycles after the new start, MBIST_STATUS %h", seen - start, status);
+    tap_ir(IR_MBIST_CTRL);
+    mbist_ctrl_write(0, 1'b0);
+    scan_mbist_en = 1'b0;
+  endtask
+
   // MAIN
   initial begin : main
     int start;
@@ -952,9 +1095,12 @@ module ppu_scan_tb;
           "tap_update": run_tap_update();
           "stat_reset": run_stat_reset();
           "drop_reset": run_drop_reset();
+          "drop_burst": run_drop_burst();
           "mbist_reset": run_mbist_reset(1'b0);
           "mbist_reset_fault": run_mbist_reset(1'b1);
           "mbist_queue": run_mbist_queue();
+          "mbist_done_race": run_mbist_done_race(1'b0);
+          "mbist_done_race_late": run_mbist_done_race(1'b1);
           default: fail($sformatf("unknown test %s", test_name));
         endcase
       end
