@@ -468,13 +468,19 @@ had a review pass of their own yet.
      - Reliability banks are about 8% busy; saves about 400 cells a lane
      - Bench process cycles (2,855 against 5,500)
    * - A memory test is launched only once the TAP's synchronized done,
-       brought back into ``clk``, reads 0, and neither a start nor ``rst_n``
-       clears the results
+       brought back into ``clk``, reads 0 from a sample taken after the start,
+       the TAP reads done only once its synchronizer has held it on two
+       ``tap_tck`` edges in a row, and neither a start nor ``rst_n`` clears
+       the results
      - The TAP reads the results as held data under that done, which lags
-       done by two or three ``tap_tck`` edges
-     - Second bench, runs ``mbist_reset`` and ``mbist_queue``
+       done by two or three ``tap_tck`` edges; a done held by the
+       synchronizer's first stage alone is not yet seen in ``clk``
+     - Second bench, runs ``mbist_reset``, ``mbist_queue``,
+       ``mbist_done_race`` and ``mbist_done_race_late``
    * - The events from ``clk`` to ``axi_clk`` (sector report, drop) are
-       cleared from the fourth cycle of the core's reset
+       cleared from the fourth cycle of the core's reset, and drops go to the
+       register side as a count of 0 to 2 a cycle, each drop held in it for
+       two cycles, with no queue
      - An event started on the two edges before the reset must still run its
-       two cycles
-     - Second bench, runs ``stat_reset`` and ``drop_reset``
+       two cycles, and a drop that waited behind others could not
+     - Second bench, runs ``stat_reset``, ``drop_reset`` and ``drop_burst``

@@ -210,8 +210,8 @@ domain, are cleared only by ``axi_aresetn``, and are always readable.
 sector's first output beat leaves, and read back within two ``axi_clk`` cycles
 of it. ``LAST`` and ``TIMING`` describe that sector. ``DROPPED`` counts each
 drop within two ``axi_clk`` cycles of the edge that samples its ``sin_sos``,
-not with a report. A drop that follows another within two ``clk`` cycles is
-counted two ``clk`` cycles after the one before it.
+not with a report, also when drops come on successive edges; one ``axi_clk``
+edge can then add two.
 ``LAST[12:0]`` saturates at 8,191. A sector passed through with more than 64
 unsatisfied checks reports 0 trials and ``TIMING`` of 0. A sector with no
 unsatisfied check reports 0 trials and start and end of trials at the end of its
@@ -384,6 +384,10 @@ Bits     Content
 ======== =================================================================
 
 Bits 42:26 read 0 while bit 25 is 0, and every bit reads 0 while done is 0.
+Done crosses into ``tap_tck`` through a synchronizer, and ``MBIST_STATUS``
+shows it once the synchronizer has held it on two rising edges in a row: a
+capture on the fourth or fifth rising edge of ``tap_tck`` after done rises
+reads it.
 
 Test ports
 ^^^^^^^^^^
@@ -429,9 +433,12 @@ every macro, both ports of the syndrome banks included.
 
 A start clears done at once. The results (pass, the fail flags and the error
 latches) hold until the test that the start asks for is launched, and a test
-is launched only once the TAP no longer reads done, which takes two or three
-rising edges of ``tap_tck`` and three ``clk`` cycles after done falls. While ``tap_tck`` is stopped with done still
-read high, the launch waits. ``rst_n`` clears done and leaves the results,
+is launched only once the TAP no longer reads done: from the third ``clk``
+cycle after the start, and once the TAP's done, brought back into ``clk``,
+reads 0 from a sample taken after the start. Where ``tap_tck`` has carried done
+into that synchronizer's last stage, this takes two or three rising edges of
+``tap_tck`` and three ``clk`` cycles after done falls. While ``tap_tck`` is
+stopped with done in that stage, the launch waits. ``rst_n`` clears done and leaves the results,
 which the TAP then reads as 0. A start while a test runs is kept: done stays 0
 when that test ends, and a second test follows, with ``STATUS.MBIST`` at 0 for
 one cycle or more between the two.

@@ -336,9 +336,11 @@ in the SoC, with its rising edges on every other ``clk`` rising edge at the
 block boundary. Both are plain clocks on their ports with one origin, so the
 timer checks paths between them as synchronous with one ``clk`` period from a
 ``clk`` edge to the next ``axi_clk`` edge. A signal from ``clk`` to ``axi_clk`` that must be
-seen once is held for 2 ``clk`` cycles. The core's reset clears such an event
-only from its fourth cycle, so that an event started on the edges before the
-reset still runs its two cycles.
+seen once is held for 2 ``clk`` cycles. Drops go across as a count of 0 to 2
+a cycle, in which each drop is held for 2 cycles, so that drops on successive
+edges overlap rather than wait. The core's reset clears these events only from
+its fourth cycle, so that an event started on the edges before the reset still
+runs its two cycles.
 
 The two clock trees are built apart. After the trees are built, the flow delays
 the root of ``axi_clk`` until its mean insertion at SS is within 20 ps of that of
@@ -346,9 +348,11 @@ the root of ``axi_clk`` until its mean insertion at SS is within 20 ps of that o
 
 ``tap_tck`` is asynchronous. Every crossing to or from it goes through
 ``ppu_sync`` or is held data qualified by a synchronized flag. The memory test
-results are such data: the TAP reads them while its synchronized done is high,
-and the sequencer launches a test, which clears them, only once that done,
-brought back into ``clk`` by a second ``ppu_sync``, reads 0. In every mode
+results are such data: the TAP reads them while its synchronized done has been
+high on two rising ``tap_tck`` edges in a row, and the sequencer launches a test,
+which clears them, only once that done, brought back into ``clk`` by a second
+``ppu_sync``, reads 0 from a sample taken after the start, from the third
+``clk`` cycle after the start on. In every mode
 these paths are bounded by ``set_max_delay`` of 700 ps at 1.4 GHz and 610 ps at
 1.6 GHz, with hold not checked. The TAP's update registers and instruction
 change on the falling edge of ``tap_tck``, as IEEE 1149.1 states.
