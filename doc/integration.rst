@@ -3,7 +3,8 @@ Actinolite-PPU integration notes
 
 ``ppu_top`` is one flat block of 243.972 by 153.36 um in ASAP7 with 23 SRAM
 macros, timed at 1.6 GHz and at 1.4 GHz at SS (0.63 V, 100 C). Changes in
-release 2.1 below gives what release 2.1 changes and its figures, from run R29.
+release 2.2 below gives what release 2.2 changes and its figures, from run R30.
+Changes in release 2.1 gives what release 2.1 changed, from run R29.
 Changes in release 2.0 gives what release 2.0 changed, from run R27, which the
 release run R28 repeated with the same layout and figures.
 The other views and figures below are those of run R23 unless a row names
@@ -19,6 +20,36 @@ edges that Interface gives each port, on M4 at the west and east and on M5 at
 the north and south. M8 and M9 hold the supply mesh and no signals, and the
 abstract obstructs both layers over the whole block.
 
+Changes in release 2.2
+----------------------
+
+Release 2.2 mends two faults of the 2.1 RTL and is laid out anew from the RTL
+in the die and pins of release 1.0. Release 2.2 is ``8923ea4`` (the RTL of
+``6c0e172``), signed off at both grades by run R30, a ``make signoff
+SIGNOFF_FLAGS=--record`` of a clean checkout. For the chip this means:
+
+* Statistics. Drops on successive edges are counted together, so one
+  ``axi_clk`` edge can add two to ``DROPPED``. Every drop is counted within two
+  ``axi_clk`` cycles of the edge that samples its ``sin_sos``, also when the
+  core enters reset just after it. In 2.1, three or four drops on successive
+  edges just before a reset entry could be counted as one fewer.
+* Memory test. A test is launched from the third ``clk`` cycle after its
+  start, once the TAP's done, brought back into ``clk``, reads 0 from a sample
+  taken after the start. ``MBIST_STATUS`` shows done one rising ``tap_tck``
+  edge later than in 2.1: a capture on the fourth or fifth rising edge after
+  done rises reads it. A tester that captures ``MBIST_STATUS`` right after
+  ``STATUS.MBIST`` falls runs ``tap_tck`` one cycle more. ``ppu_top.bist``
+  gives the new wait: done on ``clk`` edge 5,134 after the start, and 3
+  ``tap_tck`` edges more. On the routed netlist, polling ``MBIST_STATUS`` a
+  pass of five ``tap_tck`` cycles at a time, the test took 5,295 cycles from
+  the start to the result at 1.4 GHz, as in 2.1, and 5,399 at 1.6 GHz (5,240
+  in 2.1): the later done moved its read there to the next pass.
+* Views. Every hand-off view is new. Setup at SS is +31.1 ps at 1.6 GHz and
+  +112.2 ps at 1.4 GHz, hold +9.8 ps. Mean ``clk`` insertion at the port
+  registers is 368.6 ps at SS and 210.1 ps at FF, with 4,663 hold buffers. The
+  24 chains hold 854 or 855 flops with 7 lockup latches, and the 1,001 spare
+  cells stand in 77 groups of 13, as in 2.1.
+
 Changes in release 2.1
 ----------------------
 
@@ -33,15 +64,15 @@ this means:
   test or sets the scan configuration from that edge, about half a ``tap_tck``
   cycle earlier than in 2.0 otherwise.
 * Memory test. ``rst_n`` and a new start clear done alone. A test that follows
-  a finished one is launched once the TAP no longer reads done, which takes two
-  or three ``tap_tck`` rising edges, so ``tap_tck`` must run for it. A start
+  a finished one is launched once the TAP no longer reads done; where
+  ``tap_tck`` has carried done into the TAP, ``tap_tck`` must run for it. A start
   while a test runs starts a second test after it, and ``MBIST_STATUS`` reads
   0 until that one ends. The test took 5,295 cycles from the start to
   the result through the TAP on the routed netlist at 1.4 GHz and
   5,240 at 1.6 GHz.
 * Statistics. A sector whose first output beat leaves on the edge before the
-  core enters reset is counted, and a ``sin_sos`` on either of the two edges
-  before it is counted in ``DROPPED``, as the interface note states.
+  core enters reset is counted, and a ``sin_sos`` on the last edge before it,
+  and an early one on the edge before that, is counted in ``DROPPED``.
 * Views. Every hand-off view is new. Setup at SS is +20.8 ps at 1.6 GHz and
   +94.9 ps at 1.4 GHz, hold +9.8 ps. Mean ``clk`` insertion at the port
   registers is 383.4 ps at SS and 215.3 ps at FF, with 5,506 hold buffers.
@@ -522,16 +553,13 @@ Open
 * The macro collisions in shift and the unknown bits after capture (Test
   modes above).
 * The DRC deck of the sign-off command reads 80 of the die's 400 windows of
-  10 um in a run, and R23's draw found no marker beyond the stock classes.
-  On the layout of release 1.0 the release run and six more draws covered 237
-  windows (250 when each window is placed by the supply straps). On the layout
-  of 1.1, R23's draw and thirteen more (seeds 2 to 14) read 289 windows with
-  no marker beyond the stock classes. Seeds 10 to 12 were three draws in a row
-  that added fewer than five. The other 111, most of them over the macros,
-  were not checked.
+  10 um in a run. On the layout of release 2.2, R30's draw and six more (seeds
+  2 to 7) read 257 windows, each draw passing; the other 143, most of them over
+  the macros and along the east edge, were not checked (``runs/r30_signoff.txt``
+  lists them). On the layout of 1.1, R23's draw and thirteen more read 289
+  windows.
 * Equivalence of the 1.1 RTL with the 1.0 RTL at the ports, which the
   equivalence checker did not decide (Changes in release 1.1).
 * The bench case ``bank_share`` depends on the lanes' timing and may need new
   stimulus after a change there.
 * The limits of the timing models listed under Hand-off views.
-* A whole sign-off run on a layout with spare cells.

@@ -450,17 +450,66 @@ Not covered by these runs:
   seen at the ports while ``tap_tck`` is held, and no run checks it.
 * ``mbist_reset`` sees the earlier result at its capture, never the cleared
   one at that point. The later capture checks the cleared one.
-* The launch of a new memory test waits for the last stage of the TAP's done
-  synchronizer only. A start that does not pass through the TAP's update
-  (``scan_mbist_en`` rising while start is 1) within one ``tap_tck`` cycle of
-  the end of a test can still find the first stage high, and one capture may
-  then show done with the new test's flags. This follows from the structure
-  and was not simulated.
-* A drop queued behind two others when the core enters reset is lost, since
-  the event registers clear from the fourth cycle of the reset. No run sends
-  three ``sin_sos`` on consecutive edges before a reset.
 * In the sign-off's simulator a failing check of the second bench stops the
   run at its first error, so its log lists one error only.
+
+Release 2.2
+-----------
+
+The second bench gets three runs, one for each case below, in both sign-off
+configurations and in ``make bench-second`` (ten runs, at two periods each).
+
+==================== ========================================================== =========================
+Run                  What it checks                                             Specification
+==================== ========================================================== =========================
+drop_burst           four ``sin_sos`` on successive edges during a sector, the  Interface, west edge and
+                     core entering reset on edge E: on E-3 to E, E-4 to E-1     statistics
+                     and E-5 to E-2, each with E on and between ``axi_clk``
+                     edges. ``DROPPED`` is 3, 4 and 4 higher 30 cycles after
+                     the reset
+mbist_done_race      a failing memory test (a read fault in every reliability   Interface, memory test
+                     bank, select 0) with ``tap_tck`` stopped in Run-Test/Idle; and ``MBIST_STATUS``
+                     ``tap_tck`` then runs to a capture on its third rising
+                     edge, and ``scan_mbist_en`` is low on the first two
+                     ``clk`` edges after rising edge 1, rising again with
+                     ``MBIST_CTRL.start`` at 1. The capture is 0 or the whole
+                     earlier word, and the second test ends with the whole
+                     failing word
+mbist_done_race_late the same with ``scan_mbist_en`` low after rising edge 2    as above
+==================== ========================================================== =========================
+
+On the RTL of release 2.1 (``23cebac``, with this bench) ``drop_burst`` fails
+at both periods, in four of its six bursts: 2 higher for E-3 to E with E on
+an ``axi_clk`` edge, 3 for E-4 to E-1 in both phases, and 3 for E-5 to E-2
+with E on an ``axi_clk`` edge. ``mbist_done_race`` captures ``MBIST_STATUS``
+0x00000003F01 at both periods: done, not pass, and the fail flags of
+reliability banks 6 to 11 alone, the first group's cleared by the launched
+test. ``mbist_done_race_late`` passes on 2.1, with the whole earlier word.
+``make bench-second`` printed ``second bench: 16 of 20 runs passed`` there. On
+2.2 all twenty runs pass (run record R30):
+``drop_burst`` counts 3, 4 and 4 in every burst, both race runs capture 0, and
+the second test ends with 0x50536003FFD. ``STATUS.MBIST`` rises 12 cycles after
+the new start in ``mbist_done_race`` and 60 (0.7143 ns) or 72 (0.625 ns) in
+``mbist_done_race_late``, where the launch waits for the TAP.
+
+The bench's read of ``MBIST_STATUS`` after a test now steps ``tap_tck`` twice in
+Run-Test/Idle before its capture. ``MBIST_STATUS`` shows done one rising edge
+later than in 2.1, and without the two steps ``mbist_queue`` at 0.625 ns and
+``mbist_done_race_late`` failed their read of the finished test on 2.2.
+
+The mutant draw on the 2.2 RTL is that of 2.0 and 2.1, with the same
+survivors: 26 of 30 and 17 of 20 control mutants with both benches, 21 of 30 by
+the locked bench alone (``make test`` on the RTL of ``6c0e172``, CI on ``8923ea4``,
+and R30 at both grades). Coverage is 99.92% of lines and 99.51% of branches.
+
+Not covered by these runs:
+
+* The runs place the new start at one point of the ``tap_tck`` cycle after
+  rising edges 1 and 2. The simulator does not model a synchronizer flop that
+  samples done as it changes; the interface note's ranges of two or three and
+  four or five rising edges cover that case, and no run probes it.
+* ``drop_burst`` sends bursts of four. Longer bursts, which the queue of 2.1
+  limited to seven waiting drops, are not sent; the count of 2.2 has no queue.
 
 Notes
 -----

@@ -40,6 +40,7 @@ M0    ee66d36      timing    100,142          -61.1 so  -2.01 so   +9.7 so   0  
 R27   567a385      sign-off  104,103          +24.4 so  0          +10.1 so  0          0      36,562 core
 R28   567a385      sign-off  104,103          +24.4 so  0          +10.1 so  0          0      36,562 core
 R29   23cebac      sign-off  104,717          +20.8 so  0          +9.8 so   0          0      36,562 core
+R30   6c0e172      sign-off  104,276          +31.1 so  0          +9.8 so   0          0      36,562 core
 ===== ============ ========= ================ ========= ========== ========= ========== ====== ============
 
 Records: ``r01_lanes.rst``, ``r02_first_place.rst``, ``r03_place_repair.rst``,
@@ -124,3 +125,10 @@ working checkout: the RTL mends of 2.1 on a new layout, ``SIGNOFF PASS`` at
 1.6 GHz and at 1.4 GHz with every own check passing. Its record gives the four
 trial layouts before it, two of which failed the crossing check, one the reset
 reach check and one the port buffer item of the sign-off.
+R30 (``r30_release_2_2.rst``, ``r30_signoff.txt``, picture ``r30_route.png``)
+is the ``make signoff SIGNOFF_FLAGS=--record`` of a clean checkout of
+``8923ea4``, release 2.2 (the RTL of ``6c0e172``), with an empty ``build/``:
+the two RTL mends of 2.2 on a new layout, ``SIGNOFF PASS`` at 1.6 GHz and at
+1.4 GHz with every own check passing, exit 0 after 8,300 s. Six more DRC
+draws (seeds 2 to 7) passed on its layout and took the windows read to 257
+of 400.
